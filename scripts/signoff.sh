@@ -37,8 +37,11 @@ if [ ! -f "$FINAL_ODB" ] || [ ! -f "$BUILD_DIR/final/raq.gds" ]; then
   exit 1
 fi
 
-# Run the sign-off command on the final layout
-step signoff-command signoff run "$CONFIG" -j "$NUM_CORES"
+# Run the sign-off command on the final layout, and write its figures to runs/signoff.csv
+step signoff-command signoff run "$CONFIG" -j "$NUM_CORES" --record
+
+# Write the hand-off views
+step views make NUM_CORES="$NUM_CORES" BUILD_DIR="$BUILD_DIR" views
 
 # Run the project's own checks on the final layout, each with its bad case
 make_final=(make NUM_CORES="$NUM_CORES" BUILD_DIR="$BUILD_DIR")

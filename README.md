@@ -77,7 +77,7 @@ Icarus Verilog, and for `make model` Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the utilization and SLVT check and the four-state reset simulation, each of the last three also on its bad case, and the bad cases of the hold-buffer check and the GDS stream |
-| `make signoff` | Builds every stage to GDS and runs the sign-off command and the project's own checks with their bad cases (outside CI, three to four hours on 8 threads) |
+| `make signoff` | Builds every stage to GDS, runs the sign-off command with `--record` (which rewrites `runs/signoff.csv`), writes the views and runs the project's own checks with their bad cases (outside CI, three to four hours on 8 threads) |
 | `make views` | Writes the hand-off views under `build/raq/views`: GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and the SDC of every mode (written, not yet run) |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | The two Murphi models (outside CI, about two minutes) |
