@@ -154,11 +154,42 @@ if {!$violating} {
   global_route -end_incremental
 
   # Route the changes. The router can stop with DRT-1231 on a pin without access points next to the change,
-  # on nets that were never touched. In that case every signal wire is taken off and the whole block is
-  # routed again on the kept guides.
+  # on nets that were never touched (run 08, and run 09's database in a trial). The wires of that pin's net are
+  # taken off too and the route is tried again, up to five times, before every signal wire is taken off and the
+  # whole block is routed on the kept guides.
   set route_options [list -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-  if {[catch {detailed_route {*}$route_options} message]} {
-    puts "eco: detailed route stopped ($message), routing every signal net again"
+  set routed 0
+  for {set attempt 1} {$attempt <= 5 && !$routed} {incr attempt} {
+    if {![catch {detailed_route {*}$route_options} message]} {
+      set routed 1
+      break
+    }
+    # The error names the pin only in the log, so the stage's log is read back for it
+    set pin_line ""
+    if {[file exists $build/logs/eco.log]} {
+      set log [open $build/logs/eco.log]
+      foreach line [split [read $log] "\n"] {
+        if {[string match {*DRT-1231*does not have access point*} $line]} { set pin_line $line }
+      }
+      close $log
+    }
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $pin_line -> inst_name pin_name]} {
+      puts "eco: detailed route stopped ($message), and the log names no pin"
+      break
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL"} {
+      puts "eco: no net on $inst_name/$pin_name"
+      break
+    }
+    puts "eco: attempt $attempt stopped on $inst_name/$pin_name, rerouting net [$net getName] as well"
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  if {!$routed} {
+    puts "eco: routing every signal net again"
     foreach net [$block getNets] {
       if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
       odb::dbWire_destroy [$net getWire]
