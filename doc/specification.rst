@@ -345,7 +345,9 @@ The rename and dispatch pins are gathered in the middle, rather than each slot o
 Power
 -----
 
-Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1 and M2 followpins, vertical M5 and M7 straps, sparse M6 straps, and wide M8 and M9 straps fed at the bumps. M4 carries no straps. The macros' M4 supply pins connect to M5 straps over them.
+Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1 and M2 followpins, vertical M5 straps at 5.4 um and M7 straps at 5.4 um, sparse M6 straps at 10.8 um, and wide M8 and M9 straps fed at the bumps. M8 is placed so that a strap of each rail lies under that rail's bump row. M4 carries no straps. Each macro has its own M5 straps at 1.8 um over it, joined to its M4 supply pins and to the M6 straps that cross it.
+
+The M6 straps were cleared over the macros in runs 08 and 09, to leave M6 to the crossbars. Each macro's current then ran up to 14 um along 0.12 um M5 straps, and run 08's sign-off read 19.4% of drop on VDD at the macros. With M6 back over the macros and their own M5 straps, an estimate with OpenROAD's grid analysis on run 09's placed database (calibrated against run 08's sign-off figures, which it reads about 15% high) gives about 3.0% at bank 7 and under 2.4% at the other banks. The remaining drop at bank 7 comes from the upper grid at the east end, about 40 um from the nearest VDD bump. The straps take 36 of the 437 M6 tracks over each macro (8.2%).
 
 Each rail's bumps lie on a 50 um grid, with VSS offset by half a pitch from VDD in both directions. Each bump is a 16 um pad, fed at every M9 strap under it. For the IR analysis the bump grid is aligned in the worst way that the strip allows (section IR budget).
 
