@@ -7,7 +7,7 @@ Seaway-RAQ is a flat block, ``raq``, placed once in each of the 64 cores between
 Placement and pins
 ------------------
 
-Rename sits on the north long edge, and dispatch, the ROB and the load-store queue on the south edge. The rename pins lie over the middle third of the north edge and the dispatch pins over the middle third of the south edge, slot 0 westmost on both. ``clk``, ``rst_n`` and the rename controls are between rename slots 3 and 4, and ``dsp_tid`` and the credit returns between dispatch slots 3 and 4. The core's rename and dispatch buses must therefore converge on the middle of the block. The ring, scan and ``test_mode`` pins are on the west edge, and the east edge has none.
+Rename sits on the north long edge, and dispatch, the ROB and the load-store queue on the south edge. The rename pins lie over the middle third of the north edge and the dispatch pins over the middle third of the south edge, slot 0 westmost on both. ``clk``, ``scan_clk``, ``rst_n`` and the rename controls are between rename slots 3 and 4, and ``dsp_tid`` and the credit returns between dispatch slots 3 and 4. The core's rename and dispatch buses must therefore converge on the middle of the block. The other ring, scan and test pins are on the west edge, and the east edge has none.
 
 Signals inside the block route on M1 to M7, and M8 and M9 carry its power. The core must route no signal over the block on M8 or M9.
 
@@ -48,7 +48,7 @@ Scan and shift groups
 
 The block has 16 chains from ``scan_in[c]`` to ``scan_out[c]``. Chain c belongs to shift group c/4. The flow writes the chain and shift-group definitions for the chip's test flow to ``reports/scan_chains.txt`` in the build folder. For each chain they give the scan ports, the group, the group's root pins and shift clock names, the length, whether ``scan_out`` is inverted, and the flip-flops in order from ``scan_in``. Every scan flip-flop inverts, so the definitions also mark which flip-flops hold the inverted scan value.
 
-Hold ``test_mode`` high for the whole test session, shift at 100 MHz at most, and keep ``scan_clk`` high for at least 3.5 ns of each period, because the group switches hand the select on to their delayed latches during the high phase. While ``scan_en`` is high, group g is clocked g steps of the block's delay line after each ``scan_clk`` rise, about 500 ps a step at FF and 910 ps at SS. That spreads the shift current of every bump over four edges. Drive and sample a chain's ports around its own group's edge, as the block's ``shift`` constraints do.
+Hold ``test_mode`` high for the whole test session, shift at 100 MHz at most, and keep ``scan_clk`` high for at least 4.5 ns of each period, because the group switches hand the select on to their delayed latches during the high phase. While ``scan_en`` is high, group g is clocked g steps of the block's delay line after each ``scan_clk`` rise, about 700 ps a step at FF and 1,280 ps at SS. That spreads the shift current of every bump over four edges. Drive and sample a chain's ports around its own group's edge, as the block's ``shift`` constraints do.
 
 ``scan_en`` is sampled at each ``scan_clk`` rise, and every group sees exactly one edge per ``scan_clk`` period, whenever ``scan_en`` changes (interface specification, section Scan). It needs only the setup and hold at that rise that the block's ``capture`` constraints give. Because the shift edges are delayed, group g's last shift edge comes g steps less than one period before the capture edge.
 

@@ -300,7 +300,7 @@ The switch is two clock gates whose outputs are combined by an OR gate. Each gat
 Change of ``scan_en``
 ~~~~~~~~~~~~~~~~~~~~~
 
-The aligned latch closes at the ``scan_clk`` rise that starts a period and holds the select that it sees then. The delayed latch is closed over the delayed clock's high phase and takes the aligned latch's value while the delayed clock is low, which is before the delayed edge of the same period because a group's delay (at most about 2.9 ns at SS) is shorter than the 5 ns high phase. Both gates of every group therefore act on the value of ``scan_en`` at the same ``scan_clk`` rise, like a flip-flop. In each ``scan_clk`` period every group sees exactly one edge, the delayed shift edge if ``scan_en`` was high at the rise that starts the period and the aligned capture edge if it was low. No edge is lost or added at a change.
+The aligned latch closes at the ``scan_clk`` rise that starts a period and holds the select that it sees then. The delayed latch is closed over the delayed clock's high phase and takes the aligned latch's value while the delayed clock is low, which is before the delayed edge of the same period because a group's delay (at most about 4.0 ns at SS) is shorter than the 5 ns high phase. Both gates of every group therefore act on the value of ``scan_en`` at the same ``scan_clk`` rise, like a flip-flop. In each ``scan_clk`` period every group sees exactly one edge, the delayed shift edge if ``scan_en`` was high at the rise that starts the period and the aligned capture edge if it was low. No edge is lost or added at a change.
 
 ``scan_en`` may change at any time in the period, except in its setup and hold window around the ``scan_clk`` rise at the aligned latches, which the ``capture`` constraints time with ``scan_en`` as data at 10 ns. The interface specification, section Scan, gives the edges that each group sees.
 
@@ -313,7 +313,7 @@ In ``shift`` the group roots are four generated clocks on each tree, ``shift_clk
 * The macros stay on group 0, whose edge comes first. Every macro input is launched at or after the macro's own edge, so its hold holds, and its setup loses at most three steps of the 10 ns period. The macros' enables are forced low while ``scan_en`` is high, so they capture nothing anyway.
 * Functional D paths and clock-gate enables from an earlier group to a later one, and from the ring tree to the core tree or from the core tree into the ring stop within a group, would need up to three steps of hold delay, or the difference of the two trees. They are false for hold in ``shift``. The proof is structural: ``scan_en`` is held at 1 in the mode, an ``SDFH`` flip-flop then takes SI and never D (its Liberty function is SE·SI + !SE·D), and a clock gate's test enable on ``scan_en`` overrides its enable. The floorplan check shows that every chain's flip-flops hang on their own group's root, so no SI pin is among these endpoints. Setup is still timed on all of them.
 
-In ``capture`` the switches' delayed branches are cut where they enter the roots, because ``scan_en`` is low at every capture edge. The last shift edge before capture comes up to three steps after the ``scan_clk`` rise, so a path launched by it has up to about 2.9 ns less than the 10 ns that ``capture`` times. Capture setup slack must stay above that, which it does by a wide margin at 100 MHz.
+In ``capture`` the switches' delayed branches are cut where they enter the roots, because ``scan_en`` is low at every capture edge. The last shift edge before capture comes up to three steps after the ``scan_clk`` rise, so a path launched by it has up to about 4.0 ns less than the 10 ns that ``capture`` times. Capture setup slack must stay above that, which it does by a wide margin at 100 MHz.
 
 
 
@@ -337,7 +337,7 @@ The strip is cut into nine slices of about 39.8 um. The eight outer slices each 
 
 The macros obstruct M1 to M4 over their 28.0 um height, which leaves two M4 bands of about 22.2 um above and below the macro row. Both crossbars use M4 in the bands and M6 over the whole height, including over the macros. The bypass and each bank's 142 write and read wires run north to south on M5 and M7 beside and over the macros.
 
-Pins are placed by interface. Rename is on the north edge over the three middle slices, slot 0 westmost, with ``clk``, ``rst_n`` and the rename controls between slots 3 and 4 in the centre slice. Dispatch is on the south edge over the same three slices, slot 0 westmost, with ``dsp_tid`` and the credit returns between slots 3 and 4. Ring, scan and ``test_mode`` pins are on the west edge, and the east edge has none.
+Pins are placed by interface. Rename is on the north edge over the three middle slices, slot 0 westmost, with ``clk``, ``scan_clk``, ``rst_n`` and the rename controls between slots 3 and 4 in the centre slice. Dispatch is on the south edge over the same three slices, slot 0 westmost, with ``dsp_tid`` and the credit returns between slots 3 and 4. The other ring, scan and test pins are on the west edge, and the east edge has none. ``scan_clk`` sits beside ``clk`` because the core and ring trees' root blocks are placed side by side there, so that every group's shift edge leaves from one place.
 
 The rename and dispatch pins are gathered in the middle, rather than each slot over its own bank slice, because the crossbars then turn in the middle of the strip. A bank's write data leaves the middle and its read data returns there, so a cut carries only the data of the banks beyond it, which is the cut bound below. With each slot over its own bank slice, the placed crossbars carried close to 512 wires of each bus at every inner cut and global route overflowed (section Cut-line routing budget).
 
@@ -576,7 +576,7 @@ Hold is checked at SS and FF with 8 ps uncertainty. At FF the scan flip-flop has
 
 The total is about 3%. The plan's cell area of 6,500 um2 gave 4.3%.
 
-Each step of the delay line is 15 ``HB4xp67`` delay cells in LVT. From the kit's Liberty, at the load of the next cell, one cell delays a rising edge by 33.2 ps at FF and 60.8 ps at SS, so a step is 498 ps at FF and 912 ps at SS. The 5% early derate takes the FF step to 473 ps, which leaves about 70 ps over the specification's 400 ps for skew between the roots' trees. LVT has the smallest ratio of SS to FF delay of the three threshold voltages (1.83, against 2.05 for RVT), so it gives the required FF step with the least delay at SS. Group g's edge comes at 0, 498, 996 and 1,494 ps after the ``scan_clk`` rise at FF, and at 0, 912, 1,824 and 2,736 ps at SS, before the roots' trees. The spacing between adjacent groups is measured after clock tree synthesis at both corners, including the roots' insertion delays. Group 3's delay, about 2.9 ns at SS with the late derate, must stay below the high phase of ``scan_clk`` (section Change of ``scan_en``).
+Each step of the delay line is 21 ``HB4xp67`` delay cells in LVT. From the kit's Liberty, at the load of the next cell, one cell delays a rising edge by 33.2 ps at FF and 60.8 ps at SS, so a step is 697 ps at FF and 1,277 ps at SS. The 5% early derate takes the FF step to 662 ps, which leaves about 260 ps over the specification's 400 ps for the skew inside each group's tree and between the trees. Run 09's trees and a trial of the clustered roots had 100 to 220 ps of spread inside a group at FF, which the first step of 15 cells (498 ps) could not hold. LVT has the smallest ratio of SS to FF delay of the three threshold voltages (1.83, against 2.05 for RVT), so it gives the required FF step with the least delay at SS. Group g's edge comes at 0, 697, 1,394 and 2,092 ps after the ``scan_clk`` rise at FF, and at 0, 1,277, 2,554 and 3,830 ps at SS, before the roots' trees. The clock tree stage balances the eight group trees to the same insertion below their switches. The spacing between adjacent groups is measured after clock tree synthesis at both corners, including the roots' insertion delays. Group 3's delay, about 4.0 ns at SS with the late derate, must stay below the high phase of ``scan_clk`` (section Change of ``scan_en``).
 
 A path between groups in ``shift`` would need up to three steps of hold delay, about 150 buffers. No hold buffer is spent on them, because they are never captured while shifting (section Hazards between groups).
 

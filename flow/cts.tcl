@@ -125,6 +125,175 @@ foreach {iterm root} $macro_clocks {
 detailed_placement
 estimate_parasitics -placement
 
+# Balance the group roots of both trees
+# Each group's tree is built on its own, so the four trees of a clock differ in insertion, yet func and capture
+# clock every group from the same edge, and shift spaces the eight groups by the delay line alone. Buffers go in
+# just after the faster groups' switches, ahead of their trees, until every group's mean insertion below its
+# switch at SS is within half a buffer of the slowest group's, and the drive of the first buffer then trims the rest.
+# Note that this moves each group's shift edge by the same amount, which only evens out the delay line's steps.
+set_propagated_clock [all_clocks]
+
+# Collect the register and macro clock pins below a group root, through buffers and clock gates
+proc group_sinks {root} {
+  set sinks {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      } elseif {[$inst isBlock] || [regexp {^(SDF|DFF)} $master]} {
+        lappend sinks [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Average a clock arrival property over pins, and stop on a pin that the clock does not reach
+proc mean_arrival {pins property} {
+  set total 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin $property]
+    if {![string is double -strict $arrival]} { error "cts: no clock arrival at [get_full_name $pin]" }
+    set total [expr {$total + $arrival}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Average the insertion below a group's switch, so that the groups of both trees are compared from the same
+# point. In shift, scan_clk reaches both trees' multiplexers together, since the two root blocks sit side by side.
+proc group_insertion {tree group pins} {
+  set switch [get_pins u_${tree}_shift_roots.u_switch$group.combine/Y]
+  set root [get_property $switch arrival_max_rise]
+  if {![string is double -strict $root]} { error "cts: no clock arrival at the $tree group $group switch" }
+  return [expr {[mean_arrival $pins arrival_max_rise] - $root}]
+}
+
+# Print each group's mean and latest arrival, late at SS and early at FF
+proc report_group_arrivals {tree label sinks} {
+  foreach {property corner} {arrival_max_rise ss arrival_min_rise ff} {
+    set line [format "cts: %s groups %s at %s, mean/latest arrival:" $tree $label $corner]
+    dict for {group pins} $sinks {
+      set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin $property}]]
+      append line [format " %.1f/%.1f" [mean_arrival $pins $property] $latest]
+    }
+    puts "$line ps"
+  }
+}
+
+# Put one buffer between a switch and its group root
+proc insert_root_buffer {switch master name} {
+  set block [ord::get_db_block]
+  set output [$switch findITerm Y]
+  set root [$output getNet]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $master $name]
+  $output disconnect
+  $output connect $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $root
+  lassign [$switch getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set group_sinks {}
+set target 0.0
+foreach tree {core ring} {
+  set sinks {}
+  for {set group 0} {$group < 4} {incr group} {
+    set switch [$block findInst u_${tree}_shift_roots.u_switch$group.combine]
+    set pins [group_sinks [[$switch findITerm Y] getNet]]
+    if {![llength $pins]} { error "cts: no registers below the $tree group $group root" }
+    dict set sinks $group $pins
+    set target [expr {max($target, [group_insertion $tree $group $pins])}]
+  }
+  dict set group_sinks $tree $sinks
+  report_group_arrivals $tree "before balancing" $sinks
+}
+puts [format "cts: balancing every group to %.1f ps of insertion below its switch at ss" $target]
+
+# Balance the ring groups to the core groups too, because in shift both trees take the same edge
+dict for {tree sinks} $group_sinks {
+  # Add buffers to the faster groups, learning each group's step per buffer from the previous pass.
+  # Every group more than 5 ps behind gets at least one buffer, which the trim below can tune. The first
+  # buffer of a group teaches nothing, because it also takes the root wire off the switch's OR and so adds
+  # as little as a third of a step.
+  # Each pass legalizes the new buffers before measuring, because the blocks around the switches are full and
+  # the moves of a chain's buffers added up to 30 ps at the ring.
+  set added [dict create 0 0 1 0 2 0 3 0]
+  set steps [dict create 0 25.0 1 25.0 2 25.0 3 25.0]
+  set last_pass {}
+  set means [dict map {group pins} $sinks { group_insertion $tree $group $pins }]
+  set slowest $target
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    set inserted 0
+    dict for {group mean} $means {
+      if {[dict exists $last_pass $group]} {
+        lassign [dict get $last_pass $group] previous count before
+        if {$before > 0 && $count > 0 && $mean > $previous} {
+          dict set steps $group [expr {($mean - $previous) / $count}]
+        }
+      }
+      set count [expr {int(round(($slowest - $mean) / [dict get $steps $group]))}]
+      if {[dict get $added $group] == 0 && $slowest - $mean > 5.0} { set count 1 }
+      if {[dict get $added $group] < 2 && $count > 1} { set count 1 }
+      dict set last_pass $group [list $mean $count [dict get $added $group]]
+      for {set buffer 0} {$buffer < $count} {incr buffer} {
+        dict incr added $group
+        insert_root_buffer [$block findInst u_${tree}_shift_roots.u_switch$group.combine] $balance_master \
+          ${tree}_group_balance${group}_[dict get $added $group]
+        incr inserted
+      }
+    }
+    puts [format "cts: %s balancing pass %d, means %s ps against %.1f ps at ss, %d buffers added, %s in all" \
+      $tree $pass [lmap mean [dict values $means] {format %.1f $mean}] $slowest $inserted [dict values $added]]
+    if {$inserted == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+    set means [dict map {group pins} $sinks { group_insertion $tree $group $pins }]
+  }
+}
+
+# Trim each balanced group by the drive of the buffer on its root, which is the first one put in
+set trim_masters {}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12} {
+  foreach vt {R L SL} { lappend trim_masters [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt] }
+}
+dict for {tree sinks} $group_sinks {
+  dict for {group pins} $sinks {
+    set buffer [$block findInst ${tree}_group_balance${group}_1]
+    if {$buffer eq "NULL"} continue
+    set best ""
+    foreach master $trim_masters {
+      $buffer swapMaster $master
+      set miss [expr {abs([group_insertion $tree $group $pins] - $target)}]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $master
+        set best_miss $miss
+      }
+    }
+    $buffer swapMaster $best
+    puts [format "cts: %s group %d root buffer %s, %.1f ps from the target at ss" $tree $group [$best getName] $best_miss]
+  }
+}
+
+# Legalize the trimmed buffers and report the groups again
+detailed_placement
+estimate_parasitics -placement
+dict for {tree sinks} $group_sinks {
+  report_group_arrivals $tree "after balancing" $sinks
+}
+
 # Read the constraints again on the built tree, so that port delays count from the mean register arrival
 set ::clock_tree_built 1
 read_sdc $sdc

@@ -61,7 +61,7 @@ set middle [list [expr {$core_left + 3 * $slice}] [expr {$core_left + 6 * $slice
 
 # Place rename slots 0 to 3, the core clock, reset and rename controls, then slots 4 to 7
 set north [bus_bits ren_uop* 0 256]
-lappend north {*}[ports {clk rst_n ren_valid ren_tid* ren_count* ren_ready*}]
+lappend north {*}[ports {clk scan_clk rst_n ren_valid ren_tid* ren_count* ren_ready*}]
 lappend north {*}[bus_bits ren_uop* 256 256]
 spread_pins $north north {*}$middle
 
@@ -73,8 +73,9 @@ for {set slot 0} {$slot < 8} {incr slot} {
 }
 spread_pins $south south {*}$middle
 
-# Place ring and test ports along the west edge
-set west [ports {ring_* scan_* test_mode}]
+# Place ring and test ports along the west edge. scan_clk is on the north edge beside clk, because both clock
+# multiplexers sit there and the four shift edges must leave them together.
+set west [lsearch -all -inline -exact -not [ports {ring_* scan_* test_mode}] scan_clk]
 spread_pins $west west 1.0 [expr {$die_height - 1.0}]
 
 # Fail on any port left unplaced

@@ -25,10 +25,10 @@ puts $file "  (* keep *) AND2x2_ASAP7_75t_$vt delayed_gate (.A(clk_delayed), .B(
 puts $file "  (* keep *) OR2x2_ASAP7_75t_$vt combine (.A(branch_aligned), .B(branch_delayed), .Y(clk_out));"
 puts $file "endmodule"
 
-# Build each delay step from 15 LVT delay cells, about 500 ps at FF and 910 ps at SS.
+# Build each delay step from 21 LVT delay cells, about 700 ps at FF and 1,280 ps at SS.
 # The threshold voltage is fixed here, because the step was sized for it.
 puts $file "module raq_clock_delay (input clk_in, output clk_out);"
-set stages 15
+set stages 21
 set previous clk_in
 for {set stage 0} {$stage < $stages} {incr stage} {
   set next [expr {$stage == $stages - 1 ? "clk_out" : "tap$stage"}]

@@ -124,7 +124,7 @@ foreach inst $macros {
 }
 result [expr {$intrusions == 0}] keepout "$intrusions cells or rows within 1 um of a macro"
 
-# Check pin sides: north rename and core clock, south dispatch and credits, west ring and test
+# Check pin sides: north rename and both core clocks, south dispatch and credits, west ring and test
 proc edge_of {bterm} {
   global die
   set bpins [$bterm getBPins]
@@ -143,7 +143,7 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
   switch -glob $name {
-    clk - rst_n - ren_* { set wanted north }
+    clk - scan_clk - rst_n - ren_* { set wanted north }
     dsp_* - crd_* { set wanted south }
     ring_* - scan_* - test_mode { set wanted west }
     default { set wanted unknown }
