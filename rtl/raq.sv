@@ -75,19 +75,29 @@ module raq
   (* keep *) logic [3:0] ring_group_clock;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  logic [3:1] shift_line;
+
   raq_shift_roots u_core_shift_roots (
     .clk         (core_clk),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
+    .line_in     (3'b000),
+    .line_out    (shift_line),
     .group_clock (core_group_clock)
   );
 
-  raq_shift_roots u_ring_shift_roots (
+  /* verilator lint_off PINCONNECTEMPTY */
+  raq_shift_roots #(
+    .DELAY_LINE  (1'b0)
+  ) u_ring_shift_roots (
     .clk         (ring_core_clk),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
+    .line_in     (shift_line),
+    .line_out    (),
     .group_clock (ring_group_clock)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Input stage outputs
   logic                                      in_valid;

@@ -54,7 +54,7 @@ rm -f "$work"/*.txt "$work"/*.v "$work"/*.log "$work"/*.vvp
 # Write the shift netlist and trace the chains at the slow corner, and take the delay line's fast figures
 export SCAN_WORK=$work SCAN_DB=$database SCAN_HOOK=$hook SCAN_FULL=$full PROJECT_DIR=$project
 export SCAN_LISTING=""
-export SCAN_DELAY_CELLS=${SCAN_DELAY_CELLS:-'^u_[a-z]+_shift_roots\.u_delay[0-9]+\.'}
+export SCAN_DELAY_CELLS=${SCAN_DELAY_CELLS:-'^u_core_shift_roots\.g_line\.u_delay[0-9]+\.'}
 if [ -n "$listing" ]; then
   SCAN_LISTING=$(realpath -e "$listing") || give_up "no chain listing at $listing"
 fi
