@@ -105,8 +105,39 @@ design area.
      - 0 (router)
      - 15,666
 
+   * - 10
+     - f8baa04, make signoff from a clean checkout
+     - GDS, a whole sign-off run, views and own checks
+     - -283.1 (extracted)
+     - -283.2
+     - -262.5 (SS, capture)
+     - 41
+     - 5,841 router markers after the ECO; sign-off's routing, DRC and LVS pass
+     - 13,846 (cells)
+
+   * - 11
+     - 636bbc8, root blocks fixed, group trees balanced, grid over the macros
+     - global route
+     - -206.9 (tree, estimated)
+     - -210.4
+     - +4.9
+     - 67
+     - not routed
+     - 15,491
+
+   * - 12
+     - b35bf6f, one delay line for both trees
+     - clock tree
+     - -197.7 (tree, estimated)
+     - -198.4
+     - +0.9
+     - not routed
+     - not routed
+     - 15,443
+
 Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rst>`_,
 `run 03 <03-timing-driven-placement.rst>`_, `run 04 <04-slot-clock-gates.rst>`_,
 `run 05 <05-congestion-study.rst>`_, `run 06 <06-first-clock-tree.rst>`_,
 `run 07 <07-ci-placement.rst>`_, `run 08 <08-middle-pins-routed.rst>`_,
-`run 09 <09-group-roots.rst>`_.
+`run 09 <09-group-roots.rst>`_, `run 10 <10-make-signoff.rst>`_,
+`run 11 <11-clock-root-blocks.rst>`_, `run 12 <12-shared-delay-line.rst>`_.
