@@ -2,7 +2,7 @@
 # Scan shift simulation
 set -uo pipefail
 
-project=$(cd "$(dirname "$0")/.." && pwd)
+project=$(cd "$(dirname "$0")/.." && pwd -P)
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 database=""
 hook=""
@@ -45,7 +45,7 @@ if [ -z "$work" ]; then
   trap 'rm -rf "$work"' EXIT
 fi
 mkdir -p "$work" || give_up "cannot make $work"
-work=$(cd "$work" && pwd)
+work=$(cd "$work" && pwd -P)
 case "$work/" in
   "$project"/*) give_up "work folder $work is inside the project" ;;
 esac
