@@ -152,20 +152,32 @@ finished in about 16 minutes. Power at the workload's steady state was 92.0 mW, 
 Own checks and views
 --------------------
 
-After the command, ``make signoff`` went on to the views and the own checks, which had not finished when this
-record was written. The checks below were run by hand on the final database while the command ran, with the
-inputs that ``make signoff`` gives them:
+After the command, ``make signoff`` wrote the views (GDS, LEF, SPEF, netlist, Liberty at SS, TT and FF in a
+session each, and the SDC of every mode) and went on to the own checks. Their results when this record was
+written:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
+   * - Floorplan and scan (``check-floorplan``)
+     - pass, every flip-flop inside its group's slices
+   * - Utilization and SLVT (``check-targets``)
+     - pass, 52.00%
+   * - Four-state reset simulation
+     - pass, every control output known after reset
    * - Hold buffers
      - 8,248 buffers, 601.3 um2, 4.34% of the cell area (under 8%), pass
    * - Static IR at full shift activity
      - 1.52% on VDD and 1.46% on VSS at 27.4 mW (at most 3%), pass
+   * - Scan shift simulation
+     - did not run: the script took its work folder, under the ``build`` link, for a folder inside the project,
+       because it compared logical paths (fixed in commit 3976311, not run again)
    * - Shift-edge spacing (15-cell step, a line for each tree)
-     - 187.1 ps at SS and 67.9 ps at FF between groups 2 and 3 (at least 400 ps), fail
+     - 187.1 ps at SS and 67.9 ps at FF between groups 2 and 3 (at least 400 ps), fail, from the same script run by
+       hand on the final database
+   * - The bad cases of every check
+     - not reached when this record was written
 
 .. image:: images/run10_final.png
