@@ -95,6 +95,16 @@ puts "clock roots: $internal nets inside the blocks kept from repair"
 # Stitch the scan chains by location on the legalized global placement
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
 
+# Buffer every port at its pin
+# buffer_ports leaves out the clocks and the inputs under case analysis, so those get a buffer of their own.
+# Without one, 176 inputs met logic straight from the pin in run 10.
+buffer_ports -inputs -outputs
+foreach port {clk ring_clk scan_clk scan_en test_mode} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+  insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_L -location $location -buffer_name port_buffer_$port
+}
+
 # Buffer long and high-fanout nets, scan links included, then legalize again and mirror for wire length.
 # Free scan_en meanwhile, because the repair leaves a net under case analysis alone, and this one reaches every flip-flop.
 estimate_parasitics -placement
