@@ -129,7 +129,7 @@ estimate_parasitics -placement
 # Each group's tree is built on its own, so the four trees of a clock differ in insertion, yet func and capture
 # clock every group from the same edge, and shift spaces the eight groups by the delay line alone. Buffers go in
 # just after the faster groups' switches, ahead of their trees, until every group's mean insertion below its
-# switch at SS is within half a buffer of the slowest group's, and the drive of the first buffer then trims the rest.
+# multiplexer at SS is within half a buffer of the slowest group's, and the drive of the first buffer then trims the rest.
 # Note that this moves each group's shift edge by the same amount, which only evens out the delay line's steps.
 set_propagated_clock [all_clocks]
 
@@ -167,12 +167,13 @@ proc mean_arrival {pins property} {
   return [expr {$total / [llength $pins]}]
 }
 
-# Average the insertion below a group's switch, so that the groups of both trees are compared from the same
-# point. In shift, scan_clk reaches both trees' multiplexers together, since the two root blocks sit side by side.
+# Average the insertion below a tree's multiplexer, the group's switch included, so that the groups of both
+# trees are compared from the same point. In capture and shift, scan_clk reaches both multiplexers together,
+# since the two root blocks sit side by side. Run 12 measured below each switch, and the switches' own spread
+# then left the core groups 23 ps apart.
 proc group_insertion {tree group pins} {
-  set switch [get_pins u_${tree}_shift_roots.u_switch$group.combine/Y]
-  set root [get_property $switch arrival_max_rise]
-  if {![string is double -strict $root]} { error "cts: no clock arrival at the $tree group $group switch" }
+  set root [get_property [get_pins u_${tree}_clock_mux.pick/Y] arrival_max_rise]
+  if {![string is double -strict $root]} { error "cts: no clock arrival at the $tree multiplexer" }
   return [expr {[mean_arrival $pins arrival_max_rise] - $root}]
 }
 
@@ -220,7 +221,7 @@ foreach tree {core ring} {
   dict set group_sinks $tree $sinks
   report_group_arrivals $tree "before balancing" $sinks
 }
-puts [format "cts: balancing every group to %.1f ps of insertion below its switch at ss" $target]
+puts [format "cts: balancing every group to %.1f ps of insertion below its multiplexer at ss" $target]
 
 # Balance the ring groups to the core groups too, because in shift both trees take the same edge
 dict for {tree sinks} $group_sinks {
@@ -329,6 +330,11 @@ puts "cts: repairing hold"
 set before_hold {}
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
 unset_case_analysis [get_ports scan_en]
+
+# Time scan_en for hold from the mean register arrival, as the capture constraints do. The functional
+# constraints leave it unclocked, and run 10 then missed hold by up to 128 ps at SS from scan_en into late
+# gated registers. Its setup is left out, because scan_en has the 10 ns scan period and not this one.
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
