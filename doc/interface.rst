@@ -491,6 +491,15 @@ In test, ``test_mode`` is high and stays high. Chains shift one position at each
    * - ``scan_en``
      - all
      - Sampled at the ``scan_clk`` rise, with setup and hold as in ``capture``
+   * - ``rst_n``, ``ring_rst_n``
+     - all
+     - Held high while shifting
+   * - Other functional inputs (``ren_*``, ``crd_*``, ``ring_stop_id``, ``ring_in_*``)
+     - all
+     - Held low while shifting
+   * - Functional outputs
+     - all
+     - Not valid while shifting
 
 A step is about 700 ps at FF and about 1,280 ps at SS. In capture all groups are clocked together at the ``scan_clk`` rise. The chain and shift-group definitions that the flow writes give each chain's group, root and flip-flops in order.
 
