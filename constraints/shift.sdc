@@ -36,9 +36,11 @@ set_case_analysis 1 [get_ports scan_en]
 # only D pins that SE = 1 leaves unused, clock gate enables that the test enable overrides, and the macros,
 # whose enables scan_en forces low, so nothing captures them. Timed against the group clocks instead, each
 # reached all four groups, and sign-off's shift timing audit at SS had not finished after 60 minutes (run 10).
-# Resets held low would block the paths between the trees that the hold exceptions below name.
+# Resets held low would block the paths between the trees that the hold exceptions below name. The rename
+# controls stay timed, because they reach the input stage's clock gate enables, and held they would leave those
+# registers and all behind them unclocked.
 set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
-set_case_analysis 0 [get_ports {ren_valid ren_tid[*] ren_count[*] ren_uop[*] crd_* ring_stop_id[*] ring_in_*}]
+set_case_analysis 0 [get_ports {ren_uop[*] crd_* ring_stop_id[*] ring_in_*}]
 
 # Hold the group switches' latched selects at 1, as scan_en holds them, so that each root passes its delayed
 # clock only. OpenSTA carries no constant through a latch, and would otherwise pass both branches.
@@ -72,6 +74,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_output_delay {*}$capture -max 5000 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$capture -min 0 [get_ports "scan_out\[$chain\]"]
 }
+
+# Rename controls, held by the tester. They count from the last group's edge, so that every group samples them
+# after they settle.
+set last [at_mean_arrival [lindex $core_clocks 3]]
+set held_in [get_ports {ren_valid ren_tid[*] ren_count[*]}]
+set_input_delay {*}$last -max 5000 $held_in
+set_input_delay {*}$last -min 0 $held_in
 
 # Functional outputs, ignored by the tester. They count from the first group's edge on their own tree, so
 # that every group's change lands after it.

@@ -494,7 +494,10 @@ In test, ``test_mode`` is high and stays high. Chains shift one position at each
    * - ``rst_n``, ``ring_rst_n``
      - all
      - Held high while shifting
-   * - Other functional inputs (``ren_*``, ``crd_*``, ``ring_stop_id``, ``ring_in_*``)
+   * - ``ren_valid``, ``ren_tid``, ``ren_count``
+     - all
+     - Held while shifting, and timed from group 3's edge
+   * - ``ren_uop``, ``crd_*``, ``ring_stop_id``, ``ring_in_*``
      - all
      - Held low while shifting
    * - Functional outputs

@@ -1,9 +1,41 @@
 # Timing ECO on the routed block
 
 source $::env(PROJECT_DIR)/flow/load.tcl
-set sdc $::env(PROJECT_DIR)/constraints/func.sdc
+file mkdir $build/reports
+
+# Route the changed database in a session of its own. The stage starts this session below, once for each
+# attempt, with ECO_ROUTE_ODB naming the database to route.
+if {[info exists ::env(ECO_ROUTE_ODB)]} {
+  read_db $::env(ECO_ROUTE_ODB)
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  file delete $build/reports/eco_drc.rpt
+  if {[catch {detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    puts "eco: detailed route stopped: $message"
+    exit 1
+  }
+
+  # Count the violations left, by the router and by its report
+  if {![file exists $build/reports/eco_drc.rpt]} { error "eco: the router wrote no violation report" }
+  set kinds {}
+  set report [open $build/reports/eco_drc.rpt]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*violation type:\s*(.+?)\s*$} $line -> kind]} { dict incr kinds $kind }
+  }
+  close $report
+  dict for {kind count} $kinds { puts [format "eco: %6d %s" $count $kind] }
+  puts "eco: [drt::detailed_route_num_drvs] violations after routing"
+
+  # Write the database, then extract from it, because extraction rewrites the wires it reads
+  write_db $build/6_1_eco.part.odb
+  puts "eco: extracting parasitics"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/6_1_eco.spef
+  exit 0
+}
 
 # Read the slow and fast corners and the routed database
+set sdc $::env(PROJECT_DIR)/constraints/func.sdc
 define_corners ss ff
 foreach corner {ss ff} {
   read_libraries [string toupper $corner] $corner
@@ -12,7 +44,6 @@ read_db $build/5_2_droute.odb
 set_estimate_rc
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-file mkdir $build/reports
 
 # Read the constraints on the built tree, then the parasitics that the routing stage extracted
 set ::clock_tree_built 1
@@ -58,159 +89,204 @@ foreach key {setup_ss setup_ff hold_ss hold_ff} {
 
 if {!$violating} {
   puts "eco: nothing violates, the routed database is saved unchanged"
-} else {
-  # Record every cell and the pins of every net, to find what the repair touches
-  set cells {}
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-  }
-  proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
-    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-    return [lsort $pins]
-  }
-  set connections {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set connections [$net getName] [net_pins $net]
-  }
+  write_db $build/6_1_eco.part.odb
+  file rename -force $build/6_1_eco.part.odb $build/6_1_eco.odb
+  puts "saved $build/6_1_eco.odb"
+  exit 0
+}
 
-  # Track the changes in the global router, with the layers and derating of the global route stage
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -start_incremental
+# Record every cell and the pins of every net, to find what the repair touches
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set connections [$net getName] [net_pins $net]
+}
 
-  # Repair slew, capacitance and fanout, then setup for a bounded number of moves
-  puts "eco: repairing design rules"
-  repair_design
-  puts "eco: repairing setup"
-  repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_pin_swap -repair_tns 0 \
-    -max_iterations 20 -verbose
+# Track the changes in the global router, with the layers and derating of the global route stage
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
 
-  # Repair hold with scan_en free, as in the clock tree stage, with new buffers bounded at 2% of the cells.
-  # The repair stops with RSZ-0060 at that bound and keeps what it has inserted, so the stage goes on.
-  puts "eco: repairing hold"
-  unset_case_analysis [get_ports scan_en]
-  if {[catch {repair_timing -hold -hold_margin 5 -max_passes 5 -max_buffer_percent 2 -verbose} message]} {
-    if {![string match *RSZ-0060* $message]} { error $message }
-    puts "eco: hold repair reached its buffer bound"
+# Estimate the nets that the repair changes, while every other net keeps its extracted parasitics. Without a
+# source the resizer gives a new net no wire at all (EST-0027), as in run 10. Once the design is no longer fully
+# routed the estimate comes from placement, with the wire load of the earlier stages. Until then repair_timing
+# takes the incremental global routes instead.
+est::set_parasitics_src placement
+
+# Repair slew and capacitance
+puts "eco: repairing design rules"
+repair_design
+
+# Keep the clock network as the tree stage built it. Setup repair in run 10 swapped the root multiplexer, group
+# 3's switch and three of its tree buffers to SLVT, which moved group 3's clock 16 ps against group 0.
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && ![$inst isDoNotTouch]} { lappend clock_cells $inst }
   }
-  set_case_analysis 0 [get_ports scan_en]
+}
+foreach inst $clock_cells { $inst setDoNotTouch 1 }
 
-  # Legalize new and resized cells only, with every unchanged cell locked in place
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells $name]} continue
-    lassign [dict get $cells $name] master location status
-    if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  check_placement -verbose
-  global_connect
+# Repair setup by Vt swaps alone. A swap keeps the cell's footprint, so its wires stay as they were routed.
+puts "eco: repairing setup, with [llength $clock_cells] clock network cells kept as they are"
+repair_timing -setup -sequence "vt_swap" -skip_pin_swap -repair_tns 0 -max_iterations 20 -verbose
+foreach inst $clock_cells { $inst setDoNotTouch 0 }
 
-  # Find the nets whose pins changed, appeared or moved
-  set added 0
-  set added_area 0.0
-  set changed 0
-  set dbu [$block getDbUnitsPerMicron]
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [$inst getMaster]
-    if {![dict exists $cells $name]} {
-      incr added
-      set added_area [expr {$added_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    } else {
-      lassign [dict get $cells $name] old_master old_location
-      if {$old_master eq [$master getName] && $old_location eq [$inst getLocation]} continue
-      incr changed
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-      dict set touched $name 1
-    }
-  }
-  set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
-  puts [format "eco: %d cells added (%.1f um2), %d resized or moved, %d removed, %d nets to reroute" \
-    $added $added_area $changed $removed [dict size $touched]]
+# Repair hold with scan_en free, as in the clock tree stage, with new buffers bounded at 2% of the cells in
+# each pass. A buffer goes only where the endpoint keeps 50 ps of setup slack after it, to cover the wire that
+# the estimate misses. The repair stops with RSZ-0060 at the bound and keeps what it has inserted.
+puts "eco: repairing hold"
+unset_case_analysis [get_ports scan_en]
 
-  # Take the wires off the touched nets, so that the router builds them again on the new guides
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  global_route -end_incremental
+# Time scan_en for hold from the mean register arrival, as in the clock tree stage
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 50 -max_passes 5 -max_buffer_percent 2 -verbose} message]} {
+  if {![string match *RSZ-0060* $message]} { error $message }
+  puts "eco: hold repair reached its buffer bound"
+}
+set_case_analysis 0 [get_ports scan_en]
 
-  # Route the changes. The router can stop with DRT-1231 on a pin without access points next to the change,
-  # on nets that were never touched (run 08, and run 09's database in a trial). The wires of that pin's net are
-  # taken off too and the route is tried again, up to five times, before every signal wire is taken off and the
-  # whole block is routed on the kept guides.
-  set route_options [list -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-  set routed 0
-  for {set attempt 1} {$attempt <= 5 && !$routed} {incr attempt} {
-    if {![catch {detailed_route {*}$route_options} message]} {
-      set routed 1
-      break
-    }
-    # The error names the pin only in the log, so the stage's log is read back for it
-    set pin_line ""
-    if {[file exists $build/logs/eco.log]} {
-      set log [open $build/logs/eco.log]
-      foreach line [split [read $log] "\n"] {
-        if {[string match {*DRT-1231*does not have access point*} $line]} { set pin_line $line }
+# Compare a cell's routing geometry with another master's, leaving out the Vt implant layers
+proc footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
       }
-      close $log
     }
-    if {![regexp {Pin (\S+)/(\S+) does not have access point} $pin_line -> inst_name pin_name]} {
-      puts "eco: detailed route stopped ($message), and the log names no pin"
-      break
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
-    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-    if {$net eq "NULL"} {
-      puts "eco: no net on $inst_name/$pin_name"
-      break
-    }
-    puts "eco: attempt $attempt stopped on $inst_name/$pin_name, rerouting net [$net getName] as well"
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  if {!$routed} {
-    puts "eco: routing every signal net again"
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-    }
-    detailed_route {*}$route_options
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} continue
+    lappend shapes OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
-  puts "eco: [drt::detailed_route_num_drvs] violations after routing"
+  return $shapes
 }
 
-# Write the database under a temporary name, then report timing on the new wires from it. Extraction rewrites
-# the wires it reads, so it must come after the database is written.
-write_db $build/6_1_eco.part.odb
-if {$violating} {
-  puts "eco: extracting parasitics"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/6_1_eco.spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $build/6_1_eco.spef
+# Legalize new and resized cells only. Every other cell is locked in place, a Vt swap included.
+set db [ord::get_db]
+set locked {}
+set swapped {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set old_master [lindex [dict get $cells $name] 0]
+  set master [$inst getMaster]
+  if {$old_master ne [$master getName]} {
+    if {[footprint [$db findMaster $old_master]] ne [footprint $master]} continue
+    dict set swapped $name 1
   }
-  report_corners after
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+
+# Find the nets whose pins changed, appeared or moved. A Vt swap at the same place changes none.
+set added 0
+set added_area 0.0
+set changed 0
+set dbu [$block getDbUnitsPerMicron]
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {![dict exists $cells $name]} {
+    incr added
+    set added_area [expr {$added_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  } else {
+    lassign [dict get $cells $name] old_master old_location
+    if {$old_location eq [$inst getLocation]} {
+      if {$old_master eq [$master getName] || [dict exists $swapped $name]} continue
+    }
+    incr changed
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
+puts [format "eco: %d cells added (%.1f um2), %d Vt swapped in place, %d resized or moved, %d removed, %d nets to reroute" \
+  $added $added_area [dict size $swapped] $changed $removed [dict size $touched]]
+
+# Take the wires off the touched nets, so that the router builds them again on the new guides
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+
+# Route the changes in a fresh session. The router can stop with DRT-1231 on a pin without access points next
+# to the change, on a net that was never touched (runs 08 and 10). A retry in the same session keeps the
+# markers of the stopped pass and counts them to the end, which gave run 10's 5,841 violations on a clean
+# database. So the wires of the named pin's net are taken off too and a new session routes again, up to five
+# times, before every signal wire is taken off and the whole block is routed on the kept guides.
+set route_odb $build/6_1_eco.route.odb
+set route_log $build/logs/eco_route.log
+set route_command [list openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) [file normalize [info script]]]
+set ::env(ECO_ROUTE_ODB) $route_odb
+set routed 0
+for {set attempt 1} {$attempt <= 5} {incr attempt} {
+  write_db $route_odb
+  puts "eco: routing, attempt $attempt"
+  if {![catch {exec {*}$route_command |& tee $route_log >@ stdout}]} {
+    set routed 1
+    break
+  }
+  set pin_line ""
+  set log [open $route_log]
+  foreach line [split [read $log] "\n"] {
+    if {[string match {*DRT-1231*does not have access point*} $line]} { set pin_line $line }
+  }
+  close $log
+  if {![regexp {Pin (\S+)/(\S+) does not have access point} $pin_line -> inst_name pin_name]} {
+    error "eco: detailed route stopped, and $route_log names no pin without access point"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+  set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  if {$net eq "NULL"} { error "eco: no net on $inst_name/$pin_name" }
+  puts "eco: attempt $attempt stopped on $inst_name/$pin_name, rerouting net [$net getName] as well"
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+if {!$routed} {
+  puts "eco: routing every signal net again"
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
+  write_db $route_odb
+  exec {*}$route_command |& tee $route_log >@ stdout
+}
+file delete $route_odb
+
+# Report timing on the new wires
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/6_1_eco.spef
+}
+report_corners after
 file rename -force $build/6_1_eco.part.odb $build/6_1_eco.odb
 puts "saved $build/6_1_eco.odb"
