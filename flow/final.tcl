@@ -9,6 +9,19 @@ set block [ord::get_db_block]
 set final $build/final
 file mkdir $final $build/reports
 
+# Rename each net that shares its name with an instance, such as the tree stage's balance buffers and their
+# input nets. A SPEF name map gives both the same name, and OpenSTA then takes the net's inner nodes for pins
+# of the instance (STA-1652) and leaves the net without its parasitics.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances of the same name"
+
 # Take the filler list from the platform, in every threshold voltage that the design uses.
 # Decap cells are left out, because their first-metal shapes can break spacing to the routed wires.
 set config [open $platform/config.mk]
