@@ -194,7 +194,7 @@ proc insert_root_buffer {switch master name} {
   set block [ord::get_db_block]
   set output [$switch findITerm Y]
   set root [$output getNet]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_in]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block $master $name]
   $output disconnect

@@ -25,16 +25,22 @@ puts $file "  (* keep *) AND2x2_ASAP7_75t_$vt delayed_gate (.A(clk_delayed), .B(
 puts $file "  (* keep *) OR2x2_ASAP7_75t_$vt combine (.A(branch_aligned), .B(branch_delayed), .Y(clk_out));"
 puts $file "endmodule"
 
-# Build each delay step from 21 LVT delay cells, about 700 ps at FF and 1,280 ps at SS.
-# The threshold voltage is fixed here, because the step was sized for it.
+# Build each delay step from six groups of three LVT delay cells and an inverter, about 680 ps at FF and
+# 1,310 ps at SS. The threshold voltage is fixed here, because the step was sized for it.
+# The inverters keep the line's duty cycle. A delay cell falls about 18 ps slower than it rises at SS, so 63
+# cells in a row took 1.1 ns off the low phase of clk at group 3's switch latch. Every other group sees the
+# clock inverted, which takes back what the group before it added, and the even count of inverters keeps
+# the step's polarity.
 puts $file "module raq_clock_delay (input clk_in, output clk_out);"
-set stages 21
+set groups 6
 set previous clk_in
-for {set stage 0} {$stage < $stages} {incr stage} {
-  set next [expr {$stage == $stages - 1 ? "clk_out" : "tap$stage"}]
-  if {$next ne "clk_out"} { puts $file "  wire $next;" }
-  puts $file "  (* keep *) HB4xp67_ASAP7_75t_L stage$stage (.A($previous), .Y($next));"
-  set previous $next
+for {set group 0} {$group < $groups} {incr group} {
+  foreach cell {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L INVx2_ASAP7_75t_L} name {first second third invert} {
+    set next [expr {$group == $groups - 1 && $name eq "invert" ? "clk_out" : "${name}_tap$group"}]
+    if {$next ne "clk_out"} { puts $file "  wire $next;" }
+    puts $file "  (* keep *) $cell ${name}$group (.A($previous), .Y($next));"
+    set previous $next
+  }
 }
 puts $file "endmodule"
 close $file
