@@ -95,6 +95,13 @@ set_output_delay {*}$first -min 0 $held_out
 
 # Paths between groups and trees
 if {$group_clocks} {
+  # Drop setup from the rename controls to the three earlier groups. Counted from group 3's edge with the
+  # tester's 5 ns, they would have to settle in the 0.4 ns that the delay line leaves before group 0's next
+  # edge (run 13: -152.8 ps at SS into the input stage's tail row). They end at D pins that SE = 1 leaves
+  # unused and at clock gate enables that the test enable overrides, so nothing captures them while shifting.
+  set earlier [concat [lrange $core_clocks 0 2] [lrange $ring_clocks 0 2]]
+  set_false_path -setup -from [get_ports {ren_valid ren_tid[*] ren_count[*]}] -to [get_clocks $earlier]
+
   for {set group 0} {$group < 4} {incr group} {
     set later_core [lrange $core_clocks [expr {$group + 1}] end]
     set later_ring [lrange $ring_clocks [expr {$group + 1}] end]

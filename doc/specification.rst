@@ -300,7 +300,7 @@ The switch is two clock gates whose outputs are combined by an OR gate. Each gat
 Change of ``scan_en``
 ~~~~~~~~~~~~~~~~~~~~~
 
-The aligned latch closes at the ``scan_clk`` rise that starts a period and holds the select that it sees then. The delayed latch is closed over the delayed clock's high phase and takes the aligned latch's value while the delayed clock is low, which is before the delayed edge of the same period because a group's delay (at most about 4.1 ns at SS) is shorter than the 5 ns high phase. Both gates of every group therefore act on the value of ``scan_en`` at the same ``scan_clk`` rise, like a flip-flop. In each ``scan_clk`` period every group sees exactly one edge, the delayed shift edge if ``scan_en`` was high at the rise that starts the period and the aligned capture edge if it was low. No edge is lost or added at a change.
+The aligned latch closes at the ``scan_clk`` rise that starts a period and holds the select that it sees then. The delayed latch is closed over the delayed clock's high phase and takes the aligned latch's value while the delayed clock is low, which is before the delayed edge of the same period because a group's delay (at most about 4.6 ns at SS) is shorter than the 5 ns high phase. Both gates of every group therefore act on the value of ``scan_en`` at the same ``scan_clk`` rise, like a flip-flop. In each ``scan_clk`` period every group sees exactly one edge, the delayed shift edge if ``scan_en`` was high at the rise that starts the period and the aligned capture edge if it was low. No edge is lost or added at a change.
 
 ``scan_en`` may change at any time in the period, except in its setup and hold window around the ``scan_clk`` rise at the aligned latches, which the ``capture`` constraints time with ``scan_en`` as data at 10 ns. The interface specification, section Scan, gives the edges that each group sees.
 
@@ -311,10 +311,10 @@ In ``shift`` the group roots are four generated clocks on each tree, ``shift_clk
 
 * Chain links stay inside one group, so no shift path crosses groups. The link from the core tree into the ring tree in each group's last chain is timed, and it is the only one whose hold depends on the two delay lines, which vary independently under OCV. It runs from the longer tree into the shorter one, which keeps its hold.
 * The macros stay on group 0, whose edge comes first. Every macro input is launched at or after the macro's own edge, so its hold holds, and its setup loses at most three steps of the 10 ns period. The macros' enables are forced low while ``scan_en`` is high, so they capture nothing anyway.
-* The functional inputs are held by the tester while shifting, the resets high and the others low. In ``shift`` the resets, ``ren_uop``, the credit returns and the ring inputs are held by case analysis. They reach only D pins, clock-gate enables and macro inputs, none of which captures while ``scan_en`` is high. Timed against the group clocks, each of them reached all four groups, and sign-off's timing audit of ``shift`` at SS did not finish in its 60 minutes (run 10). ``ren_valid``, ``ren_tid`` and ``ren_count`` stay timed from group 3's edge, because they reach the enables of the input stage's clock gates, and held they would leave those registers, and every path behind them, unclocked.
+* The functional inputs are held by the tester while shifting, the resets high and the others low. In ``shift`` the resets, ``ren_uop``, the credit returns and the ring inputs are held by case analysis. They reach only D pins, clock-gate enables and macro inputs, none of which captures while ``scan_en`` is high. Timed against the group clocks, each of them reached all four groups, and sign-off's timing audit of ``shift`` at SS did not finish in its 60 minutes (run 10). ``ren_valid``, ``ren_tid`` and ``ren_count`` stay timed from group 3's edge, because they reach the enables of the input stage's clock gates, and held they would leave those registers, and every path behind them, unclocked (1,226 unconstrained endpoints in a trial). Their setup to groups 0 to 2 is false in ``shift``, for the same structural reason as the hold exceptions below, because the tester's 5 ns after group 3's edge leave only about 0.4 ns before group 0's next edge (run 13 read -152.8 ps).
 * Functional D paths and clock-gate enables from an earlier group to a later one, and from the ring tree to the core tree or from the core tree into the ring stop within a group, would need up to three steps of hold delay, or the difference of the two trees. They are false for hold in ``shift``. The proof is structural: ``scan_en`` is held at 1 in the mode, an ``SDFH`` flip-flop then takes SI and never D (its Liberty function is SE·SI + !SE·D), and a clock gate's test enable on ``scan_en`` overrides its enable. The floorplan check shows that every chain's flip-flops hang on their own group's root, so no SI pin is among these endpoints. Setup is still timed on all of them.
 
-In ``capture`` the switches' delayed branches are cut where they enter the roots, because ``scan_en`` is low at every capture edge. The last shift edge before capture comes up to three steps after the ``scan_clk`` rise, so a path launched by it has up to about 4.1 ns less than the 10 ns that ``capture`` times. Capture setup slack must stay above that, which it does by a wide margin at 100 MHz.
+In ``capture`` the switches' delayed branches are cut where they enter the roots, because ``scan_en`` is low at every capture edge. The last shift edge before capture comes up to three steps after the ``scan_clk`` rise, so a path launched by it has up to about 4.6 ns less than the 10 ns that ``capture`` times. Capture setup slack must stay above that, which it does by a wide margin at 100 MHz.
 
 
 
@@ -577,7 +577,7 @@ Hold is checked at SS and FF with 8 ps uncertainty. At FF the scan flip-flop has
 
 The total is about 3%. The plan's cell area of 6,500 um2 gave 4.3%.
 
-Each step of the delay line is six groups of three ``HB4xp67`` delay cells and one ``INVx2`` inverter, all in LVT. A delay cell falls about 18 ps slower than it rises at SS, so a line of delay cells alone widens the high phase by that much a cell. A line of 21 cells a step left the latch of group 3's switch no low phase at all of the 1,176 ps ``clk`` at SS (run 10 read -206 ps of pulse-width slack with 15 cells a step). Behind each inverter the next group sees the clock inverted and takes back what the group before it added, and the even number of inverters keeps the step's polarity. OpenSTA on the three steps alone, with the kit's Liberty and no wires, gives a step of 680 ps at FF and 1,308 ps at SS and a pulse of 586 ps at group 3's latch at SS, against 1,279 ps and -484 ps for 21 delay cells a step. The 5% early derate takes the FF step to 646 ps, which leaves about 245 ps over the specification's 400 ps for the skew inside each group's tree and between the trees. Run 09's trees and a trial of the clustered roots had 100 to 220 ps of spread inside a group at FF, which the first step of 15 cells (498 ps) could not hold. LVT has the smallest ratio of SS to FF delay of the three threshold voltages (1.83, against 2.05 for RVT), so it gives the required FF step with the least delay at SS. Group g's edge comes at 0, 680, 1,360 and 2,041 ps after the ``scan_clk`` rise at FF, and at 0, 1,308, 2,616 and 3,923 ps at SS, before the roots' trees. The clock tree stage balances the eight group trees to the same insertion below their tree's multiplexer. The spacing between adjacent groups is measured after clock tree synthesis at both corners, including the roots' insertion delays. Group 3's delay, about 4.1 ns at SS with the late derate, must stay below the high phase of ``scan_clk`` (section Change of ``scan_en``).
+Each step of the delay line is six groups of three ``HB4xp67`` delay cells and one ``INVx2`` inverter, all in LVT. A delay cell falls about 18 ps slower than it rises at SS, so a line of delay cells alone widens the high phase by that much a cell. A line of 21 cells a step left the latch of group 3's switch no low phase at all of the 1,176 ps ``clk`` at SS (run 10 read -206 ps of pulse-width slack with 15 cells a step). Behind each inverter the next group sees the clock inverted and takes back what the group before it added, and the even number of inverters keeps the step's polarity. OpenSTA on the three steps alone, with the kit's Liberty and no wires, gives a step of 680 ps at FF and 1,308 ps at SS and a pulse of 586 ps at group 3's latch at SS, against 1,279 ps and -484 ps for 21 delay cells a step. The 5% early derate takes the FF step to 646 ps, which leaves about 245 ps over the specification's 400 ps for the skew inside each group's tree and between the trees. Run 09's trees and a trial of the clustered roots had 100 to 220 ps of spread inside a group at FF, which the first step of 15 cells (498 ps) could not hold. LVT has the smallest ratio of SS to FF delay of the three threshold voltages (1.83, against 2.05 for RVT), so it gives the required FF step with the least delay at SS. Group g's edge comes at 0, 680, 1,360 and 2,041 ps after the ``scan_clk`` rise at FF, and at 0, 1,308, 2,616 and 3,923 ps at SS, before the roots' trees. The clock tree stage balances the eight group trees to the same insertion below their tree's multiplexer. The spacing between adjacent groups is measured after clock tree synthesis at both corners, including the roots' insertion delays. Group 3's delay must stay below the high phase of ``scan_clk`` (section Change of ``scan_en``). On run 14's tree, with the late derate and placement parasitics, the delayed clock reaches group 3's switch latch 4.60 ns after the edge at the clock port at SS, and the high phase of ``clk`` there is 571 ps of its 588 ps (against 1,612 ps on run 13's tree, with 21 delay cells a step).
 
 A path between groups in ``shift`` would need up to three steps of hold delay, about 150 buffers. No hold buffer is spent on them, because they are never captured while shifting (section Hazards between groups).
 

@@ -25,6 +25,15 @@ if {[info exists ::env(ECO_ROUTE_ODB)]} {
   dict for {kind count} $kinds { puts [format "eco: %6d %s" $count $kind] }
   puts "eco: [drt::detailed_route_num_drvs] violations after routing"
 
+  # Count signal nets left without wires
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+  }
+  puts "eco: $unrouted signal nets without wires"
+
   # Write the database, then extract from it, because extraction rewrites the wires it reads
   write_db $build/6_1_eco.part.odb
   puts "eco: extracting parasitics"
@@ -125,7 +134,9 @@ est::set_parasitics_src placement
 
 # Repair slew and capacitance
 puts "eco: repairing design rules"
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Keep the clock network as the tree stage built it. Setup repair in run 10 swapped the root multiplexer, group
 # 3's switch and three of its tree buffers to SLVT, which moved group 3's clock 16 ps against group 0.
@@ -156,7 +167,12 @@ if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 50 -max_passes 5 -m
   if {![string match *RSZ-0060* $message]} { error $message }
   puts "eco: hold repair reached its buffer bound"
 }
-set_case_analysis 0 [get_ports scan_en]
+
+# Repair the slew that the hold buffers bring, with scan_en and test_mode free as above. In run 13 the hold
+# buffers on scan_en left 55 pins over the slew limit at SS, most of them SE pins.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Compare a cell's routing geometry with another master's, leaving out the Vt implant layers
 proc footprint {master} {
@@ -238,11 +254,11 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental
 
-# Route the changes in a fresh session. The router can stop with DRT-1231 on a pin without access points next
-# to the change, on a net that was never touched (runs 08 and 10). A retry in the same session keeps the
-# markers of the stopped pass and counts them to the end, which gave run 10's 5,841 violations on a clean
-# database. So the wires of the named pin's net are taken off too and a new session routes again, up to five
-# times, before every signal wire is taken off and the whole block is routed on the kept guides.
+# Route the changes in a fresh session. The router can stop with DRT-1231, a pin without access points, when
+# one of its passes rips up a net that the ECO never touched (runs 08 and 10). A retry in the same session
+# keeps the markers of the stopped pass and counts them to the end, which gave run 10's 5,841 violations on a
+# clean database. So the wires of the named pin's net are taken off too and a new session routes again, up to
+# five times, before every signal wire is taken off and the whole block is routed on the kept guides.
 set route_odb $build/6_1_eco.route.odb
 set route_log $build/logs/eco_route.log
 set route_command [list openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) [file normalize [info script]]]

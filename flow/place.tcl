@@ -106,11 +106,13 @@ foreach port {clk ring_clk scan_clk scan_en test_mode} {
 }
 
 # Buffer long and high-fanout nets, scan links included, then legalize again and mirror for wire length.
-# Free scan_en meanwhile, because the repair leaves a net under case analysis alone, and this one reaches every flip-flop.
+# Free scan_en and test_mode meanwhile, because the repair leaves a net under case analysis alone. scan_en
+# reaches every flip-flop, and test_mode runs from the west edge to both root multiplexers (565 ps of slew
+# there in run 13).
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Aim 40 ps past the ideal clock, which the clock tree's skew and its derated wires take back (run 06)
 repair_timing -setup -setup_margin 40 -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_pin_swap
 detailed_placement
