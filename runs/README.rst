@@ -134,10 +134,29 @@ design area.
      - not routed
      - not routed
      - 15,443
+   * - 13
+     - 2216088, make signoff from a clean checkout
+     - GDS, a whole sign-off run, views and own checks
+     - -205.6 (extracted)
+     - -147.5
+     - -40.7 (FF, capture)
+     - 56
+     - 0 router violations after the ECO; sign-off's routing, DRC and LVS pass
+     - 13,566 (cells)
+   * - 14
+     - ea20f6c, delay line with inverters
+     - clock tree
+     - -213.2 (tree, estimated)
+     - -207.1
+     - +3.6
+     - not routed
+     - not routed
+     - 15,550
 
 Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rst>`_,
 `run 03 <03-timing-driven-placement.rst>`_, `run 04 <04-slot-clock-gates.rst>`_,
 `run 05 <05-congestion-study.rst>`_, `run 06 <06-first-clock-tree.rst>`_,
 `run 07 <07-ci-placement.rst>`_, `run 08 <08-middle-pins-routed.rst>`_,
 `run 09 <09-group-roots.rst>`_, `run 10 <10-make-signoff.rst>`_,
-`run 11 <11-clock-root-blocks.rst>`_, `run 12 <12-shared-delay-line.rst>`_.
+`run 11 <11-clock-root-blocks.rst>`_, `run 12 <12-shared-delay-line.rst>`_,
+`run 13 <13-held-inputs-and-eco.rst>`_, `run 14 <14-balanced-delay-line.rst>`_.

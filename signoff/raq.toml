@@ -3,6 +3,10 @@
 include = ["signoff/raq.limits.toml", "signoff/raq.bumps.toml"]
 design = "design.json"
 
+# Give every tool three times its time-out. The timing audit of shift at SS, with its eight group clocks, had
+# not finished after 60 minutes in runs 10 and 13, while func and capture took about 17.
+patience = 3
+
 [files]
 synth = "build/raq/orfs/results/asap7/raq/base/1_2_yosys.v"
 odb = "build/raq/final/raq.odb"
