@@ -131,4 +131,50 @@ exceptions did not run. Holding the functional inputs did not cure it: the audit
 of the eight group clocks, before it reached the ports. The func and capture audits took 18 and 21 minutes.
 ``signoff/raq.toml`` now sets ``patience = 3``, which has not been run.
 
+Own checks and views
+--------------------
+
+``make signoff`` then wrote the views and ran the project's own checks, 15 passing and 2 failing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan and scan (``check-floorplan``)
+     - pass, 16 chains of 653 flip-flops each, every flip-flop on its group's root and inside its slices
+   * - Utilization and SLVT (``check-targets``)
+     - pass, 52.00% and 17.7% SLVT
+   * - Four-state reset simulation
+     - pass, every control output known after reset
+   * - Hold buffers
+     - pass, 6,164 buffers, 449.5 um2, 3.31% of the cell area
+   * - Static IR at full shift activity
+     - pass, 0.95% on VDD and 0.94% on VSS at 27.2 mW
+   * - Shift-edge spacing
+     - pass, 1,009.6 ps at SS and 522.2 ps at FF, on the routed block with placement parasitics
+   * - Scan shift simulation
+     - fail at SS, pass at FF
+   * - Bad cases
+     - every one fails as it must, except the shift-edge bad case, which could not run (below)
+
+The scan shift simulation failed at SS in all five of its cases, the same way each time::
+
+    scan-shift: 63 delay line cells HB4xp67_ASAP7_75t_L, rise and fall 65.6 and 81.2 ps at SS, 35.4 and 40.5 ps at FF
+    SCAN-SHIFT FAIL SS, scan_en changed in the middle (5.00 ns): root core 3 saw 0 edges in capture period 1
+
+Group 3's delayed clock rises 4.16 ns after the ``scan_clk`` rise at SS, but falls about 1 ns later than
+that after the half period, at about 10.1 ns, so it is still high at the next ``scan_clk`` rise, where the
+switch must move to the aligned branch, and group 3 on both trees loses its capture edge. This is the
+duty-cycle fault of the pulse-width check, seen in a simulation. Run 14's line passes the same simulation at
+both corners.
+
+The shift-edge bad case stopped before it judged anything, because the fault it applies rewires nets inside
+the clock root block, which the placement stage marks dont_touch::
+
+    [ERROR ODB-0372] Attempt to disconnect iterm u_core_shift_roots.u_switch2.delayed_latch/CLK of dont_touch net u_core_shift_roots.g_line.u_delay2.clk_out
+
+The bad case now lifts that mark first. Run by hand on run 13's final database it fails as it must, with
+-187.7 ps between groups 1 and 2 at SS.
+
 .. image:: images/run13_final.png

@@ -47,6 +47,14 @@ The step is 680 ps at FF against run 12's 697 ps, and the worst spacing fell fro
 The clock reaches group 3's delayed latch 4.60 ns after the edge at the port at SS, which stays below the
 5 ns high phase of ``scan_clk``.
 
+``make scan-shift-sim`` on the tree passes at both corners, where run 13's routed block, with 21 delay cells
+a step, lost group 3's capture edge at SS::
+
+    scan-shift: 54 delay line cells HB4xp67_ASAP7_75t_L, rise and fall 66.5 and 82.1 ps at SS, 35.9 and 41.0 ps at FF
+    scan-shift: 18 delay line cells INVx2_ASAP7_75t_L, rise and fall 15.4 and 12.7 ps at SS, 7.5 and 5.9 ps at FF
+    scan-shift: SS, scan_en changed in the middle (5.00 ns): shift, capture, shift, shift, one edge a period at every root
+    SCAN-SHIFT PASS
+
 Balancing from each tree's multiplexer left the four core groups' mean arrivals within 4.2 ps of each other
 at SS (434.4 to 438.6 ps) and the ring groups within 3.2 ps::
 

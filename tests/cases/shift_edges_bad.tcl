@@ -11,8 +11,10 @@ set block [ord::get_db_block]
 set tap [[[$block findInst u_core_shift_roots.u_switch1.delayed_gate] findITerm A] getNet]
 
 # Move group 2's delayed branch onto it
+# The placement stage keeps the nets inside the root blocks from repair, so lift that first.
 foreach {cell pin} {delayed_latch CLK delayed_gate A} {
   set iterm [[$block findInst u_core_shift_roots.u_switch2.$cell] findITerm $pin]
+  foreach net [list [$iterm getNet] $tap] { $net setDoNotTouch 0 }
   $iterm disconnect
   $iterm connect $tap
 }

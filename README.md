@@ -34,7 +34,7 @@ Run 14 is a trial of the later delay line (commit ea20f6c), taken to the clock t
 | Control outputs known after reset | none unknown | none unknown | four-state Icarus run, CI at ea20f6c |
 | Cells | about 50,000 planned, 100,000 bar | 87,399 in all (`SCHED_PARTS` = 2; run 01 gives the choice) | run 13 synthesis |
 | Starting utilization | 52% | 52.00%, core 357.75 x 71.82 um | run 13 |
-| SLVT share | at most 35% of cells | 20.3% | run 10 |
+| SLVT share | at most 35% of cells | 17.7% | run 13, `check-targets` |
 | Setup at SS, routed and extracted | slack >= 0 | -205.6 ps (2,048 of 21,588 endpoints), through the credit loop | run 13, sign-off |
 | Hold | slack >= 0 | -10.3 ps at SS, -22.4 ps at TT, -29.4 ps at FF in func and shift; -30.1 ps at SS and -40.7 ps at FF in capture (ring stop into the core's configuration copy) | run 13, sign-off |
 | Setup in shift | slack >= 0 | -152.8 ps at SS from `ren_tid` (29 endpoints); setup from the rename controls to earlier groups is dropped in e3c2b30, not yet run | run 13, sign-off |
@@ -44,11 +44,12 @@ Run 14 is a trial of the later delay line (commit ea20f6c), taken to the clock t
 | Power at the workload's steady state | (for IR) | 91.3 mW, of which the macros 49.6 mW (estimate, typical-only macro view) | run 13, sign-off |
 | Cut-line use at global route | about 70% derated (review R4) | 77.5% at cut 4, 56 overflows | run 13 |
 | Detailed route, DRC, LVS | clean | 0 router violations after the ECO; sign-off's routing, DRC (sampled windows) and LVS pass | run 13, sign-off |
-| Static IR drop, full shift activity | 3% | 1.52% (VDD), 1.46% (VSS) at 27.4 mW | run 10 final, `make ir-shift` run by hand |
+| Static IR drop, full shift activity | 3% | 0.95% (VDD), 0.94% (VSS) at 27.2 mW | run 13, `ir-shift` |
 | Static IR drop, functional | 2.4% at peak workload | 2.87% on VDD at bank 7 (estimate, typical-only macro view); VSS passes | run 13, sign-off |
-| 16 scan chains within 1% | 1% | 652 to 656 flip-flops a chain (0.6%) | run 10 |
-| Shift-edge spacing of adjacent groups | 400 ps at SS and FF | 1,065.7 ps at SS and 505.1 ps at FF on run 14's tree (placement parasitics) | run 14 |
-| Hold buffers | under 8% of cell area | 4.34% on run 10's final block; 2.50% on run 13's tree | run 10, `make hold-buffers`; run 13 |
+| 16 scan chains within 1% | 1% | 653 flip-flops in every chain | run 13, `check-floorplan` |
+| Shift-edge spacing of adjacent groups | 400 ps at SS and FF | 1,009.6 ps at SS and 522.2 ps at FF on run 13's routed block (21 delay cells a step); 1,065.7 ps and 505.1 ps on run 14's tree with the current line (placement parasitics) | runs 13 and 14, `shift-edges` |
+| Scan shift simulation, every chain across changes of `scan_en` | one edge a period at every root | fails at SS on run 13's routed block (group 3 loses its capture edge, 21 delay cells a step); passes at SS and FF on run 14's tree | runs 13 and 14, `scan-shift-sim` |
+| Hold buffers | under 8% of cell area | 3.31% on run 13's final block (6,164 buffers) | run 13, `hold-buffers` |
 
 ## What is closed and what is open
 
@@ -77,7 +78,8 @@ Open, each listed with its figure in `signoff/pending`:
 - The command's timing audit of the shift constraints at SS did not finish in its 60 minutes in runs 10 and
   13, so clocks, SDC, constrained and exceptions did not run on a routed block. `patience = 3` is set but not yet run.
 - Slew on 55 pins behind `scan_en` and `test_mode` (repaired in e3c2b30, not yet run), the pulse width of the
-  switch latches (new line in ea20f6c, not yet routed), and IR drop at bank 7.
+  switch latches and the scan shift simulation at SS (both fixed by the new line of ea20f6c, not yet
+  routed), and IR drop at bank 7.
 
 ## Using the repository
 
