@@ -9,11 +9,10 @@ NUM_CORES=${NUM_CORES:-8}
 LOGS=build/signoff-logs
 FINAL_ODB=$BUILD_DIR/final/raq.odb
 mkdir -p "$LOGS"
-passed=0
-failed=0
-results=()
+RESULTS=$LOGS/results.txt
+: > "$RESULTS"
 
-# Run one step and record its outcome
+# Run one step and record its outcome in the results file, which steps in the background share
 step() {
   local name=$1
   shift
@@ -21,13 +20,11 @@ step() {
   "$@" > "$LOGS/$name.log" 2>&1
   local status=$?
   if [ $status -eq 0 ]; then
-    results+=("PASS $name")
-    passed=$((passed + 1))
+    echo "PASS $name" >> "$RESULTS"
   else
-    results+=("FAIL $name (exit $status, see $LOGS/$name.log)")
-    failed=$((failed + 1))
+    echo "FAIL $name (exit $status, see $LOGS/$name.log)" >> "$RESULTS"
   fi
-  tail -3 "$LOGS/$name.log" | sed 's/^/  /'
+  tail -3 "$LOGS/$name.log" | sed "s/^/  $name: /"
 }
 
 # Build every stage to GDS, with the same thread count as every other make call
@@ -37,14 +34,11 @@ if [ ! -f "$FINAL_ODB" ] || [ ! -f "$BUILD_DIR/final/raq.gds" ]; then
   exit 1
 fi
 
-# Run the sign-off command on the final layout, and write its figures to runs/signoff.csv
-step signoff-command signoff run "$CONFIG" -j "$NUM_CORES" --record
-
-# Write the hand-off views
-step views make NUM_CORES="$NUM_CORES" BUILD_DIR="$BUILD_DIR" views
-
-# Run the project's own checks on the final layout, each with its bad case
+# Write the hand-off views and run the project's own checks on the final layout, each with its bad case,
+# one after another in the background while the sign-off command runs. Neither reads what the other writes.
 make_final=(make NUM_CORES="$NUM_CORES" BUILD_DIR="$BUILD_DIR")
+(
+step views "${make_final[@]}" views
 step check-floorplan "${make_final[@]}" check-floorplan
 step check-targets "${make_final[@]}" check-targets
 step four-state "${make_final[@]}" four-state
@@ -59,10 +53,18 @@ step hold-buffers-bad "${make_final[@]}" hold-buffers-bad
 step ir-shift-bad "${make_final[@]}" ir-shift-bad IR_SHIFT_ODB="$FINAL_ODB"
 step scan-shift-sim-bad "${make_final[@]}" scan-shift-sim-bad SCAN_SHIFT_ODB="$FINAL_ODB"
 step shift-edges-bad "${make_final[@]}" shift-edges-bad SHIFT_EDGES_ODB="$FINAL_ODB"
+) &
+own_checks=$!
+
+# Run the sign-off command on the final layout, and write its figures to runs/signoff.csv
+step signoff-command signoff run "$CONFIG" -j "$NUM_CORES" --record
+wait $own_checks
 
 # Summarize
+passed=$(grep -c '^PASS ' "$RESULTS")
+failed=$(grep -c '^FAIL ' "$RESULTS")
 echo "signoff: summary"
-for line in "${results[@]}"; do echo "  $line"; done
+sed 's/^/  /' "$RESULTS"
 grep -E '^SIGNOFF ' "$LOGS/signoff-command.log" | sed 's/^/  /'
 echo "signoff: $passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ "$failed" -eq 0 ]
