@@ -3,21 +3,17 @@
 # Clocks
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
-# Name each group root's clock once the tree is built. Before that, the clocks are ideal, every group
-# root carries scan_clk with no delay, and clocks on the roots would stop the tree builder (CTS-0114).
+# Name each group's roots once the tree is built. Before that, the clocks are ideal, every group root carries
+# scan_clk with no delay, and clocks on the roots would stop the tree builder (CTS-0114).
 set group_clocks [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
-set core_clocks {scan_clk scan_clk scan_clk scan_clk}
-set ring_clocks {scan_clk scan_clk scan_clk scan_clk}
+set group_clock {scan_clk scan_clk scan_clk scan_clk}
 if {$group_clocks} {
   for {set group 0} {$group < 4} {incr group} {
-    # Clock the core tree's group root, scan_clk behind the group's delay line
+    # Clock group g's two roots with one clock, as the plan names the shift clocks: the core tree's root,
+    # scan_clk behind the group's delay line, and the ring tree's root, scan_clk behind the ring's own delay line.
     create_generated_clock -name shift_clk$group -source [get_ports scan_clk] -combinational \
-      [get_pins u_core_shift_roots.u_switch$group.combine/Y]
-    # Clock the ring tree's group root, scan_clk behind the ring's own delay line
-    create_generated_clock -name shift_ring_clk$group -source [get_ports scan_clk] -combinational \
-      [get_pins u_ring_shift_roots.u_switch$group.combine/Y]
-    lset core_clocks $group shift_clk$group
-    lset ring_clocks $group shift_ring_clk$group
+      [get_pins [list u_core_shift_roots.u_switch$group.combine/Y u_ring_shift_roots.u_switch$group.combine/Y]]
+    lset group_clock $group shift_clk$group
   }
 }
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -63,34 +59,28 @@ set_load 4.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Scan chains, each port against its own group's clock, because the tester drives and samples a group's
-# chains around that group's delayed edge. The last chain of a group ends in the group's ring flip-flops,
-# so its scan output counts from the ring root.
+# chains around that group's delayed edge.
 for {set chain 0} {$chain < 16} {incr chain} {
-  set group [expr {$chain / 4}]
-  set launch [at_mean_arrival [lindex $core_clocks $group]]
-  set_input_delay {*}$launch -max 5000 [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$launch -min 0 [get_ports "scan_in\[$chain\]"]
-  set capture [at_mean_arrival [lindex [expr {$chain % 4 == 3 ? $ring_clocks : $core_clocks}] $group]]
-  set_output_delay {*}$capture -max 5000 [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$capture -min 0 [get_ports "scan_out\[$chain\]"]
+  set edge [at_mean_arrival [lindex $group_clock [expr {$chain / 4}]]]
+  set_input_delay {*}$edge -max 5000 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$edge -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$edge -max 5000 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$edge -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
 # Rename controls, held by the tester. They count from the last group's edge, so that every group samples them
 # after they settle.
-set last [at_mean_arrival [lindex $core_clocks 3]]
+set last [at_mean_arrival [lindex $group_clock 3]]
 set held_in [get_ports {ren_valid ren_tid[*] ren_count[*]}]
 set_input_delay {*}$last -max 5000 $held_in
 set_input_delay {*}$last -min 0 $held_in
 
-# Functional outputs, ignored by the tester. Each must settle within 5 ns of the last group's edge on its own
-# tree, and change only after the first group's edge. Counted from the first group's edge for setup too, the
-# outputs of group 3's registers had 1.1 ns to settle, and run 15 read -19.0 ps at SS on dsp_valid[1].
-set held_out [get_ports {ren_ready[*] dsp_*}]
-set_output_delay {*}[at_mean_arrival [lindex $core_clocks 3]] -max 5000 $held_out
-set_output_delay {*}[at_mean_arrival [lindex $core_clocks 0]] -min 0 -add_delay $held_out
-set held_out [get_ports {ring_out_*}]
-set_output_delay {*}[at_mean_arrival [lindex $ring_clocks 3]] -max 5000 $held_out
-set_output_delay {*}[at_mean_arrival [lindex $ring_clocks 0]] -min 0 -add_delay $held_out
+# Functional outputs, ignored by the tester. Each must settle within 5 ns of the last group's edge, and change
+# only after the first group's edge. Counted from the first group's edge for setup too, the outputs of group 3's
+# registers had 1.1 ns to settle, and run 15 read -19.0 ps at SS on dsp_valid[1].
+set held_out [get_ports {ren_ready[*] dsp_* ring_out_*}]
+set_output_delay {*}[at_mean_arrival [lindex $group_clock 3]] -max 5000 $held_out
+set_output_delay {*}[at_mean_arrival [lindex $group_clock 0]] -min 0 -add_delay $held_out
 
 # Paths between groups and trees
 if {$group_clocks} {
@@ -98,27 +88,29 @@ if {$group_clocks} {
   # tester's 5 ns, they would have to settle in the 0.4 ns that the delay line leaves before group 0's next
   # edge (run 13: -152.8 ps at SS into the input stage's tail row). They end at D pins that SE = 1 leaves
   # unused and at clock gate enables that the test enable overrides, so nothing captures them while shifting.
-  set earlier [concat [lrange $core_clocks 0 2] [lrange $ring_clocks 0 2]]
-  set_false_path -setup -from [get_ports {ren_valid ren_tid[*] ren_count[*]}] -to [get_clocks $earlier]
+  set_false_path -setup -from [get_ports {ren_valid ren_tid[*] ren_count[*]}] -to [get_clocks [lrange $group_clock 0 2]]
 
   for {set group 0} {$group < 4} {incr group} {
-    set later_core [lrange $core_clocks [expr {$group + 1}] end]
-    set later_ring [lrange $ring_clocks [expr {$group + 1}] end]
+    # Split the group's flip-flops by tree. The ring tree clocks the ring stop's flip-flops and nothing else.
+    set core {}
+    set ring {}
+    foreach cell [all_registers -clock shift_clk$group -cells] {
+      if {[string match u_ring_stop.* [get_full_name $cell]]} { lappend ring $cell } else { lappend core $cell }
+    }
 
     # Drop hold from each group to every later group. Every chain stays inside one group and the macros
     # sit on group 0, so such a path ends at a flip-flop's D pin, which SE = 1 leaves unused, or at a clock
     # gate's enable, which its test enable overrides. Nothing on it is captured while shifting.
     if {$group < 3} {
-      set_false_path -hold -from [get_clocks [list shift_clk$group shift_ring_clk$group]] \
-        -to [get_clocks [concat $later_core $later_ring]]
+      set_false_path -hold -from [get_clocks shift_clk$group] -to [get_clocks [lrange $group_clock [expr {$group + 1}] end]]
     }
 
     # Drop hold from the ring tree to the core tree within a group. The chains pass from the core tree
     # into the ring tree, never the other way, so these paths end at D pins only and are not captured.
-    set_false_path -hold -from [get_clocks shift_ring_clk$group] -to [get_clocks shift_clk$group]
+    set_false_path -hold -from $ring -to $core
 
     # Drop hold from the core tree into the ring stop's D pins within a group, for the same reason. The
     # chain link from the core tree into the ring tree ends at an SI pin and stays timed.
-    set_false_path -hold -from [get_clocks shift_clk$group] -to [get_pins u_ring_stop.*/D]
+    set_false_path -hold -from $core -to [get_pins u_ring_stop.*/D]
   }
 }

@@ -254,7 +254,7 @@ Clocks and modes
    * - ``shift``
      - 1
      - 1
-     - ``scan_clk`` 10 ns, with generated clocks ``shift_clk0`` to ``shift_clk3`` at the core tree's four group roots and ``shift_ring_clk0`` to ``shift_ring_clk3`` at the ring tree's
+     - ``scan_clk`` 10 ns, with generated clocks ``shift_clk0`` to ``shift_clk3``, each at its group's roots on the core tree and the ring tree
    * - ``capture``
      - 1
      - free
@@ -307,7 +307,7 @@ The aligned latch closes at the ``scan_clk`` rise that starts a period and holds
 Hazards between groups
 ~~~~~~~~~~~~~~~~~~~~~~
 
-In ``shift`` the group roots are four generated clocks on each tree, ``shift_clk0`` to ``shift_clk3`` on the core tree and ``shift_ring_clk0`` to ``shift_ring_clk3`` on the ring tree. Paths between them are handled as follows.
+In ``shift`` each group's two roots, on the core tree and on the ring tree, carry one generated clock, ``shift_clk0`` to ``shift_clk3``. The ring tree clocks the ring stop's flip-flops and nothing else, so the constraints tell the trees apart by instance name. Up to run 15 each tree had clocks of its own (``shift_ring_clk0`` to ``shift_ring_clk3`` on the ring tree), which the plan's clock names do not include. Paths between groups and trees are handled as follows.
 
 * Chain links stay inside one group, so no shift path crosses groups. The link from the core tree into the ring tree in each group's last chain is timed, and it is the only one whose hold depends on the two delay lines, which vary independently under OCV. It runs from the longer tree into the shorter one, which keeps its hold.
 * The macros stay on group 0, whose edge comes first. Every macro input is launched at or after the macro's own edge, so its hold holds, and its setup loses at most three steps of the 10 ns period. The macros' enables are forced low while ``scan_en`` is high, so they capture nothing anyway.

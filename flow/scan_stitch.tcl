@@ -158,8 +158,7 @@ puts $file "Group roots\n"
 puts $file [format "%-6s %-5s %-45s %s" group tree "root pin" "shift clock"]
 foreach tree {core ring} {
   for {set group 0} {$group < 4} {incr group} {
-    set clock [expr {$tree eq "core" ? "shift_clk$group" : "shift_ring_clk$group"}]
-    puts $file [format "%-6d %-5s %-45s %s" $group $tree [dict get $root_pins $tree $group] $clock]
+    puts $file [format "%-6d %-5s %-45s %s" $group $tree [dict get $root_pins $tree $group] shift_clk$group]
   }
 }
 puts $file "\nChains\n"

@@ -87,13 +87,14 @@ foreach pin $clock_pins {
   set cell [[$inst cell] name]
   if {![string match SDF* $cell] && ![string match DFF* $cell]} continue
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-  set groups [lsearch -all -inline -regexp $clocks {^shift_(ring_)?clk\d$}]
+  set groups [lsearch -all -inline -regexp $clocks {^shift_clk\d$}]
   if {[llength $clocks] != 1 || [llength $groups] != 1} {
     lappend unplaced "[get_full_name $pin] ([join $clocks {, }])"
     continue
   }
-  regexp {^shift_(ring_)?clk(\d)$} [lindex $groups 0] -> ring group
-  set tree [expr {$ring eq "" ? "core" : "ring"}]
+  regexp {^shift_clk(\d)$} [lindex $groups 0] -> group
+  # One clock names both of a group's roots. The ring tree clocks the ring stop's flip-flops and nothing else.
+  set tree [expr {[string match u_ring_stop.* [get_full_name $inst]] ? "ring" : "core"}]
   set vertex [lindex [$pin vertices] 0]
   set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
   set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
@@ -140,16 +141,20 @@ proc rising_arrival {pin side} {
 # Find each root's clock path from scan_clk, through the branch of its switch that carries a clock in shift
 set source_path {}
 foreach clock [all_clocks] {
-  if {![regexp {^shift_(ring_)?clk(\d)$} [get_name $clock] -> ring group]} continue
-  set tree [expr {$ring eq "" ? "core" : "ring"}]
-  set root [get_property $clock sources]
-  set branches {}
-  foreach input [get_pins -of_objects [get_cells -of_objects $root] -filter "direction == input"] {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$input vertices] 0] rise max]
-    if {$path ne "NULL"} { lappend branches [lreverse [lmap pin [$path pins] {get_full_name $pin}]] }
+  if {![regexp {^shift_clk(\d)$} [get_name $clock] -> group]} continue
+  foreach root [get_property $clock sources] {
+    set tree [expr {[string match u_ring_shift_roots.* [get_full_name $root]] ? "ring" : "core"}]
+    set branches {}
+    foreach input [get_pins -of_objects [get_cells -of_objects $root] -filter "direction == input"] {
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$input vertices] 0] rise max]
+      if {$path ne "NULL"} { lappend branches [lreverse [lmap pin [$path pins] {get_full_name $pin}]] }
+    }
+    if {[llength $branches] != 1} { give_up "[get_full_name $root] has [llength $branches] clocked inputs in shift, not one" }
+    dict set source_path "$tree $group" [lindex $branches 0]
   }
-  if {[llength $branches] != 1} { give_up "[get_full_name $root] has [llength $branches] clocked inputs in shift, not one" }
-  dict set source_path "$tree $group" [lindex $branches 0]
+}
+foreach key [dict keys $count] {
+  if {[lindex $key 0] ne "all" && ![dict exists $source_path $key]} { give_up "no root of shift_clk[lindex $key 1] feeds the $key tree" }
 }
 
 # Credit a pair with the derate spread on the clock path that its two groups share. That stretch cannot be
