@@ -157,13 +157,15 @@ foreach inst $clock_cells { $inst setDoNotTouch 0 }
 
 # Repair hold with scan_en free, as in the clock tree stage, with new buffers bounded at 2% of the cells in
 # each pass. A buffer goes only where the endpoint keeps 50 ps of setup slack after it, to cover the wire that
-# the estimate misses. The repair stops with RSZ-0060 at the bound and keeps what it has inserted.
+# the estimate misses. The repair stops with RSZ-0060 at the bound and keeps what it has inserted. The hold
+# margin is 15 ps: with 5 ps, run 15's repair ended at -33.6 ps at FF on its estimate and the routed block
+# read -43.6 ps, with 408 endpoints short, most of them scan links with over 1 ns of setup slack.
 puts "eco: repairing hold"
 unset_case_analysis [get_ports scan_en]
 
 # Time scan_en for hold from the mean register arrival, as in the clock tree stage
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
-if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 50 -max_passes 5 -max_buffer_percent 2 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin 15 -setup_margin 50 -max_passes 5 -max_buffer_percent 2 -verbose} message]} {
   if {![string match *RSZ-0060* $message]} { error $message }
   puts "eco: hold repair reached its buffer bound"
 }
