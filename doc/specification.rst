@@ -312,7 +312,7 @@ In ``shift`` each group's two roots, on the core tree and on the ring tree, carr
 * Chain links stay inside one group, so no shift path crosses groups. The link from the core tree into the ring tree in each group's last chain is timed, and it is the only one whose hold depends on the two delay lines, which vary independently under OCV. It runs from the longer tree into the shorter one, which keeps its hold.
 * The macros stay on group 0, whose edge comes first. Every macro input is launched at or after the macro's own edge, so its hold holds, and its setup loses at most three steps of the 10 ns period. The macros' enables are forced low while ``scan_en`` is high, so they capture nothing anyway.
 * The functional inputs are held by the tester while shifting, the resets high and the others low. In ``shift`` the resets, ``ren_uop``, the credit returns and the ring inputs are held by case analysis. They reach only D pins, clock-gate enables and macro inputs, none of which captures while ``scan_en`` is high. Timed against the group clocks, each of them reached all four groups, and sign-off's timing audit of ``shift`` at SS did not finish in its 60 minutes (run 10). ``ren_valid``, ``ren_tid`` and ``ren_count`` stay timed from group 3's edge, because they reach the enables of the input stage's clock gates, and held they would leave those registers, and every path behind them, unclocked (1,226 unconstrained endpoints in a trial). Their setup to groups 0 to 2 is false in ``shift``, for the same structural reason as the hold exceptions below, because the tester's 5 ns after group 3's edge leave only about 0.4 ns before group 0's next edge (run 13 read -152.8 ps).
-* Functional D paths and clock-gate enables from an earlier group to a later one, and from the ring tree to the core tree or from the core tree into the ring stop within a group, would need up to three steps of hold delay, or the difference of the two trees. They are false for hold in ``shift``. The proof is structural: ``scan_en`` is held at 1 in the mode, an ``SDFH`` flip-flop then takes SI and never D (its Liberty function is SE·SI + !SE·D), and a clock gate's test enable on ``scan_en`` overrides its enable. The floorplan check shows that every chain's flip-flops hang on their own group's root, so no SI pin is among these endpoints. Setup is still timed on all of them.
+* Functional D paths and clock-gate enables from an earlier group to a later one, and from the ring tree to the core tree or from the core tree into the ring stop within a group, would need up to three steps of hold delay, or the difference of the two trees. They are false for hold in ``shift``. The proof is structural: ``scan_en`` is held at 1 in the mode, an ``SDFH`` flip-flop then takes SI and never D (its Liberty function is SE·SI + !SE·D), and a clock gate's test enable on ``scan_en`` overrides its enable. The floorplan check shows that every chain's flip-flops hang on their own group's root, so no SI pin is among these endpoints. Setup is still timed on all of them. Because a group's two trees share one clock, the last two kinds are false paths inside one clock, and this structural proof is what stands for them; the constraints name their ends by the ring stop's instances.
 
 In ``capture`` the switches' delayed branches are cut where they enter the roots, because ``scan_en`` is low at every capture edge. The last shift edge before capture comes up to three steps after the ``scan_clk`` rise, so a path launched by it has up to about 4.6 ns less than the 10 ns that ``capture`` times. Capture setup slack must stay above that, which it does by a wide margin at 100 MHz.
 
