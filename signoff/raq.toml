@@ -3,9 +3,11 @@
 include = ["signoff/raq.limits.toml", "signoff/raq.bumps.toml"]
 design = "design.json"
 
-# Give every tool three times its time-out. The timing audit of shift at SS, with its eight group clocks, had
-# not finished after 60 minutes in runs 10 and 13, while func and capture took about 17.
-patience = 3
+# Give every tool four times its time-out. The timing audit of shift at SS searches from each of the 1,300 or
+# so ports twice, at about 3 s a search with the four group clocks, and from every register of each group;
+# it had not finished after 60 minutes in runs 10 and 13 or after 113 in run 15, while func and capture
+# took about 20.
+patience = 4
 
 [files]
 synth = "build/raq/orfs/results/asap7/raq/base/1_2_yosys.v"
