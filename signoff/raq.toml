@@ -3,11 +3,11 @@
 include = ["signoff/raq.limits.toml", "signoff/raq.bumps.toml"]
 design = "design.json"
 
-# Give every tool four times its time-out. The timing audit of shift at SS searches from each of the 1,300 or
-# so ports twice, at about 3 s a search with the four group clocks, and from every register of each group;
-# it had not finished after 60 minutes in runs 10 and 13 or after 113 in run 15, while func and capture
-# took about 20.
-patience = 4
+# Give every tool five times its time-out. The timing audit of shift at SS searches from each of the 1,300 or
+# so ports twice, at about 3 s a search with the four group clocks, and from every register of each group at
+# about 97 s a search; it had not finished after 60 minutes in runs 10 and 13, after 113 in run 15, or after
+# 70 on run 15's block with one clock a group, when it was still in its first pass. func and capture took about 20.
+patience = 5
 
 [files]
 synth = "build/raq/orfs/results/asap7/raq/base/1_2_yosys.v"
