@@ -170,6 +170,64 @@ if {[catch {repair_timing -hold -hold_margin 15 -setup_margin 50 -max_passes 5 -
   puts "eco: hold repair reached its buffer bound"
 }
 
+# Mend the endpoints that the repair leaves short. repair_timing leaves some in every pass (RSZ-0064): in run 17
+# it ended at -54.3 ps at FF on its estimate, on scan links that keep over 1 ns of setup slack. Buffers go in
+# front of each such load pin, as many as the FF delay of one buffer calls for and at most four a round, where
+# the pin keeps 50 ps of setup slack after them at twice that delay each. Up to three rounds, timed again after
+# each. On run 17's routed database this added 790 buffers and left -4.5 ps at FF on the estimate, with 14 pins
+# that lack the setup slack, in the credit pools' return registers, and two macro inputs, which now take buffers too.
+set mend_target 15
+set mend_step 12
+set mend_buffer BUFx2_ASAP7_75t_R
+set mended 0
+set mend_skipped {}
+for {set round 1} {$round <= 3} {incr round} {
+  set short {}
+  foreach corner {ss ff} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $mend_target \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [$path pin]
+      set name [get_full_name $pin]
+      set slack [expr {[$path slack] * 1e12}]
+      if {![dict exists $short $name] || $slack < [dict get $short $name]} { dict set short $name $slack }
+    }
+  }
+  set counts {}
+  dict for {name slack} $short {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { dict set mend_skipped $name port; continue }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[$inst isDoNotTouch] || [regexp {^u_(core|ring)_(shift_roots|clock_mux)} [$inst getName]]} {
+      dict set mend_skipped $name "clock network"
+      continue
+    }
+    set count [expr {min(4, int(ceil(($mend_target - $slack) / $mend_step)))}]
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && $setup < 1e6} {
+      set count [expr {min($count, int(floor(($setup - 50) / (2 * $mend_step))))}]
+    }
+    if {$count < 1} { dict set mend_skipped $name setup; continue }
+    dict unset mend_skipped $name
+    dict set counts $name $count
+  }
+
+  # Insert once every pin is sized, since a timing query after each change would time the block again
+  set inserted 0
+  dict for {name count} $counts {
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      insert_buffer -buffer_cell $mend_buffer -load_pins [get_pins $name] \
+        -buffer_name eco_hold$mended -net_name eco_hold_net$mended
+      incr mended
+      incr inserted
+    }
+  }
+  puts [format "eco: hold mending round %d, %d endpoints under %d ps, %d buffers added" $round [dict size $short] \
+    $mend_target $inserted]
+  if {$inserted == 0} break
+}
+dict for {name reason} $mend_skipped { puts "eco: hold not mended at $name ($reason)" }
+puts "eco: $mended hold buffers added by mending"
+
 # Repair the slew that the hold buffers bring, with scan_en and test_mode free as above. In run 13 the hold
 # buffers on scan_en left 55 pins over the slew limit at SS, most of them SE pins.
 unset_case_analysis [get_ports test_mode]
