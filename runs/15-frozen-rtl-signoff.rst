@@ -60,9 +60,13 @@ ECO
     eco: 0 violations after routing
     eco: after: setup -199.1 ps at SS, 90.0 ps at FF, TNS -152749.8 ps, hold -30.0 ps at SS, -43.6 ps at FF, 0 slew and capacitance violations
 
-The slew and capacitance violations are all repaired. Hold repair found 1,805 endpoints short but inserted
-only 15 buffers, because each buffer must leave its endpoint 50 ps of setup slack and most of those endpoints
-lie on paths near the credit loop's miss (``RSZ-0064``). DRT-1231 stopped the first route session on the SE pin
+The slew and capacitance violations are all repaired. Hold repair found 1,805 endpoints short. Its closing
+line counts 15 buffers, but that is its last pass only: the stage added 2,381 cells (176.3 um2), and the
+repair's own table shows total hold slack at FF going from -19,363 ps to -1,554 ps while the worst endpoint
+stayed at -33.6 ps (``RSZ-0064``). This paragraph first said that the 50 ps setup margin had held the repair
+back; a later reading of the log and of the routed block (see run 17) showed that to be wrong, since 401 of
+the 408 endpoints still short at FF on the final block keep more than their shortfall plus 50 ps of setup
+slack at SS. DRT-1231 stopped the first route session on the SE pin
 of a bank's class register, and the same pin stopped a trial ECO with more buffers on the same routed database,
 so the stop follows from the database rather than from chance.
 
@@ -107,8 +111,8 @@ Setup still misses in the credit loop (run 16 has the fence trial). The slew rep
 slew miss. The shift setup exception of e3c2b30 removed the ``ren_tid`` miss. The three left run from registers to
 ``dsp_valid[1]``, ``ren_ready[3]`` and ``ren_ready[1]`` (-19.0, -16.8 and -2.2 ps), counted against group 0's
 edge, and the constraints of bceef35 count their setup from the last group's edge instead. Hold got
-worse by about 14 ps at FF, because the ECO's hold repair kept 50 ps of setup at every endpoint it touched and
-so inserted only 15 buffers. IR drop and power are estimates on the macros' typical-only view.
+worse by about 14 ps at FF. The ECO's repair stopped at -33.6 ps on its estimate, and the routed block read
+-43.6 ps (see the correction under ECO above). IR drop and power are estimates on the macros' typical-only view.
 
 Own checks
 ----------

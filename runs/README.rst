@@ -170,6 +170,15 @@ design area.
      - not routed
      - not routed
      - 14,778
+   * - 17
+     - b35bf6f (frozen), ``make signoff`` with the inputs of de708e6
+     - GDS, views, own checks and sign-off (verdict not in when recorded)
+     - -210.3
+     - -180.8
+     - -61.7 (FF)
+     - 192
+     - 0
+     - 14,734
 
 Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rst>`_,
 `run 03 <03-timing-driven-placement.rst>`_, `run 04 <04-slot-clock-gates.rst>`_,
@@ -178,4 +187,5 @@ Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rs
 `run 09 <09-group-roots.rst>`_, `run 10 <10-make-signoff.rst>`_,
 `run 11 <11-clock-root-blocks.rst>`_, `run 12 <12-shared-delay-line.rst>`_,
 `run 13 <13-held-inputs-and-eco.rst>`_, `run 14 <14-balanced-delay-line.rst>`_,
-`run 15 <15-frozen-rtl-signoff.rst>`_, `run 16 <16-credit-loop-fence.rst>`_.
+`run 15 <15-frozen-rtl-signoff.rst>`_, `run 16 <16-credit-loop-fence.rst>`_,
+`run 17 <17-one-clock-a-group-signoff.rst>`_.
