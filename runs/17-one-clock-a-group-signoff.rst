@@ -231,5 +231,6 @@ Not done in this run
 
 The command's routing check and its verdict, the checks that wait on the shift audit (clocks, sdc, constrained,
 exceptions) and ``runs/signoff.csv``, which only a finished ``--record`` run writes. The run is to be completed
-by running ``make signoff NUM_CORES=8`` again in its clone and build folder, with nothing pulled in between. The
+by running ``make signoff NUM_CORES=8`` again in its clone and build folder. Only the pending list may be
+brought up to date there first, since no stage reads it. The
 mending step of dfcce20 and the corrected bad case of d5641ae are not in this run.
