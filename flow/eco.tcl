@@ -229,9 +229,10 @@ dict for {name reason} $mend_skipped { puts "eco: hold not mended at $name ($rea
 puts "eco: $mended hold buffers added by mending"
 
 # Repair the slew that the hold buffers bring, with scan_en and test_mode free as above. In run 13 the hold
-# buffers on scan_en left 55 pins over the slew limit at SS, most of them SE pins.
+# buffers on scan_en left 55 pins over the slew limit at SS, most of them SE pins. The margin covers the routed
+# wire that the estimate misses: run 17's SE pins passed here and read up to 366.5 ps against 320 ps once routed.
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Compare a cell's routing geometry with another master's, leaving out the Vt implant layers
