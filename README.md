@@ -17,14 +17,16 @@ crowd the middle third, where the rename and dispatch pins and both crossbars me
 
 The design is not signed off. Only a `SIGNOFF PASS` of the full `signoff run signoff/raq.toml` signs it off.
 Run 17, the fourth whole `make signoff` from a clean checkout (the inputs of commit de708e6), built the block
-to GDS in 3 hours 43 minutes, wrote the views and passed every own check. When these figures were written its sign-off command
-had passed 18 checks, held slack and electrical open on the pending list, and failed ir only because the IR
-row of the pending list had nothing left to cover (the drop now passes, and the row is gone). Its routing check
-and timing audits were still running, so its verdict is not given. The command's shift audit at SS needs more than the 180 minutes that it reached on
-run 15's block, so run 17 is to be completed by running `make signoff` again in the same clone and build folder,
-where every stage is up to date and only the sign-off command and the checks after it run again. Every figure below
-names the run that made it; the runs are recorded in [runs/](runs/README.rst). Figures that rest on the macros'
-typical-only Liberty are estimates.
+to GDS in 3 hours 43 minutes, wrote the views and passed every own check. Six of the seven bad cases failed as
+they must, and the seventh (`ir-shift-bad`, whose feed point the new grid had moved off a strap) is fixed in
+d5641ae. When these figures were written the sign-off command had passed 18 checks, held slack and electrical
+open on the pending list, and failed ir only because the IR row of the pending list had nothing left to cover
+(the drop now passes, and the row is gone). Its routing check and timing audits were still running, so its
+verdict is not given. The command's shift audit at SS needs more than the 180 minutes that it reached on run
+15's block, so run 17 is to be completed by running `make signoff` again in the same clone and build folder,
+where every stage is up to date and only the sign-off command and the checks after it run again. Every figure
+below names the run that made it; the runs are recorded in [runs/](runs/README.rst). Figures that rest on the
+macros' typical-only Liberty are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
