@@ -87,7 +87,7 @@ Sign-off
 --------
 
 ``signoff run signoff/raq.toml -j 8 --record`` started on the final database at 16:00, beside the views and
-the own checks. By 16:30 it had given these results:
+the own checks. By 17:00 it had given these results:
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,7 @@ the own checks. By 16:30 it had given these results:
      - Result
    * - design, size, structure, placement, bench, coverage, grid, crossings, gatesim, equiv
      - pass
-   * - drc, lvs, macros, mutants, power, rtl, parasitics, corners
+   * - drc, lvs, macros, mutants, power, rtl, parasitics, corners, routing
      - pass (DRC on 60 of the die's 296 windows; mutants 27 of 30 and 19 of 20)
    * - ir
      - fail, only because the pending row had nothing left to cover: 2.26% on VDD and 2.09% on VSS (estimates)
@@ -104,8 +104,8 @@ the own checks. By 16:30 it had given these results:
      - open, 49 of 60 items pass (below)
    * - electrical
      - open, 10 of 19 items pass, SE pins over the slew limit in every mode
-   * - routing, clocks, sdc, constrained, exceptions
-     - still running when this record was written
+   * - clocks, sdc, constrained, exceptions
+     - waiting on the timing audits when this record was written
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +229,7 @@ the group's mean arrival, which now takes in the ring stop. None of them is near
 Not done in this run
 --------------------
 
-The command's routing check and its verdict, the checks that wait on the shift audit (clocks, sdc, constrained,
+The command's verdict, the checks that wait on the shift audit (clocks, sdc, constrained,
 exceptions) and ``runs/signoff.csv``, which only a finished ``--record`` run writes. The run is to be completed
 by running ``make signoff NUM_CORES=8`` again in its clone and build folder. Only the pending list may be
 brought up to date there first, since no stage reads it. The

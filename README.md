@@ -19,10 +19,10 @@ The design is not signed off. Only a `SIGNOFF PASS` of the full `signoff run sig
 Run 17, the fourth whole `make signoff` from a clean checkout (the inputs of commit de708e6), built the block
 to GDS in 3 hours 43 minutes, wrote the views and passed every own check. Six of the seven bad cases failed as
 they must, and the seventh (`ir-shift-bad`, whose feed point the new grid had moved off a strap) is fixed in
-d5641ae. When these figures were written the sign-off command had passed 18 checks, held slack and electrical
+d5641ae. When these figures were written the sign-off command had passed 19 checks, held slack and electrical
 open on the pending list, and failed ir only because the IR row of the pending list had nothing left to cover
-(the drop now passes, and the row is gone). Its routing check and timing audits were still running, so its
-verdict is not given. The command's shift audit at SS needs more than the 180 minutes that it reached on run
+(the drop now passes, and the row is gone). Its timing audits were still running, so its verdict is not
+given. The command's shift audit at SS needs more than the 180 minutes that it reached on run
 15's block, so run 17 is to be completed by running `make signoff` again in the same clone and build folder,
 where every stage is up to date and only the sign-off command and the checks after it run again. Every figure
 below names the run that made it; the runs are recorded in [runs/](runs/README.rst). Figures that rest on the
@@ -66,7 +66,8 @@ to GDS, the views and the own checks, and into sign-off. The RTL is frozen as it
 the reasons and the outline (core 357.97 x 71.82 um, die 360.13 x 73.98 um at 52% starting utilization). A later
 RTL change needs a reason from a report, a review or a failing test. On run 17's block the sign-off command
 passed design, size, structure, placement, bench, coverage, grid, crossings, gate simulation, equivalence, DRC,
-LVS, macros, mutants, power, RTL match, parasitics and corners, and the functional IR drop is within its limit.
+LVS, macros, mutants, power, RTL match, parasitics, corners and routing, and the functional IR drop is within
+its limit.
 
 Four mutants survive, and no run can tell them apart at the ports: an inverted constant in a pool's saturation
 of its shared room (equivalent), the clock-gate enable of staging slot 5 (power only), the core tree's shift
