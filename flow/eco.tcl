@@ -386,7 +386,7 @@ global_route -end_incremental
 # Route the changes in a fresh session. The router can stop with DRT-1231, a pin without access points, when
 # one of its passes rips up a net that the ECO never touched (runs 08 and 10). A retry in the same session
 # keeps the markers of the stopped pass and counts them to the end, which gave run 10's 5,841 violations on a
-# clean database. So the wires of the named pin's net are taken off too and a new session routes again, up to
+# clean database. So the wires of the named pins' cells are taken off too and a new session routes again, up to
 # five times, before every signal wire is taken off and the whole block is routed on the kept guides.
 set route_odb $build/6_1_eco.route.odb
 set route_log $build/logs/eco_route.log
@@ -400,22 +400,32 @@ for {set attempt 1} {$attempt <= 5} {incr attempt} {
     set routed 1
     break
   }
-  set pin_line ""
+  # One pass can name several pins (run 19's first session named two, the second of which then stopped
+  # the next session too), so every pin named is taken, with the wires of all its cell's signal nets
+  set pins {}
   set log [open $route_log]
   foreach line [split [read $log] "\n"] {
-    if {[string match {*DRT-1231*does not have access point*} $line]} { set pin_line $line }
+    if {[regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $line -> inst_name pin_name]} {
+      dict set pins $inst_name/$pin_name [list $inst_name $pin_name]
+    }
   }
   close $log
-  if {![regexp {Pin (\S+)/(\S+) does not have access point} $pin_line -> inst_name pin_name]} {
-    error "eco: detailed route stopped, and $route_log names no pin without access point"
+  if {![dict size $pins]} { error "eco: detailed route stopped, and $route_log names no pin without access point" }
+  dict for {name pin} $pins {
+    lassign $pin inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} { error "eco: no pin $inst_name/$pin_name" }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $pin_name} continue
+      lappend nets [$net getName]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: attempt $attempt stopped on $inst_name/$pin_name, rerouting its cell's nets [join $nets { }] as well"
   }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
-  set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-  if {$net eq "NULL"} { error "eco: no net on $inst_name/$pin_name" }
-  puts "eco: attempt $attempt stopped on $inst_name/$pin_name, rerouting net [$net getName] as well"
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 if {!$routed} {
   puts "eco: routing every signal net again"
