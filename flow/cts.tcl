@@ -263,9 +263,14 @@ foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
   set loads {}
+  set dummies {}
   set slowest 0.0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
+    if {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+      continue
+    }
     if {![clock_sink $iterm]} {
       set loads {}
       break
@@ -277,10 +282,16 @@ foreach net [$block getNets] {
     lassign [$iterm getAvgXY] found x y
     lappend loads [list $x $y $pin]
   }
-  if {[llength $loads] && $slowest > $split_slew} { lappend split_leaves $net $loads }
+  if {[llength $loads] && $slowest > $split_slew} { lappend split_leaves $net $loads $dummies }
 }
 set split_buffers 0
-foreach {net loads} $split_leaves {
+set split_dummies 0
+foreach {net loads dummies} $split_leaves {
+  # The builder's dummy loads even out a leaf's load, which the split undoes, so they go
+  foreach dummy $dummies {
+    odb::dbInst_destroy $dummy
+    incr split_dummies
+  }
   foreach cluster [sink_clusters $loads $split_span] {
     set x [expr {round([tcl::mathop::+ {*}[lmap load $cluster {lindex $load 0}]] / double([llength $cluster]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap load $cluster {lindex $load 1}]] / double([llength $cluster]))}]
@@ -288,7 +299,7 @@ foreach {net loads} $split_leaves {
     incr split_buffers
   }
 }
-puts "cts: [expr {[llength $split_leaves] / 2}] leaves over $split_slew ps of clock slew at ss split, $split_buffers buffers"
+puts "cts: [expr {[llength $split_leaves] / 3}] leaves over $split_slew ps of clock slew at ss split, $split_buffers buffers, $split_dummies dummy loads removed"
 detailed_placement
 estimate_parasitics -placement
 
