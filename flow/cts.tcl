@@ -267,39 +267,47 @@ foreach net [$block getNets] {
   set slowest 0.0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lassign [$iterm getAvgXY] found x y
     if {[string match clkload* [[$iterm getInst] getName]]} {
-      lappend dummies [$iterm getInst]
+      # The builder's dummy loads even out a leaf's load: each one goes with the cluster nearest to it
+      lappend dummies [list $x $y $pin]
       continue
     }
     if {![clock_sink $iterm]} {
       set loads {}
       break
     }
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set slew [get_property $pin slew_max_rise]
     if {![string is double -strict $slew]} { error "cts: no clock slew at [get_full_name $pin]" }
     set slowest [expr {max($slowest, $slew)}]
-    lassign [$iterm getAvgXY] found x y
     lappend loads [list $x $y $pin]
   }
   if {[llength $loads] && $slowest > $split_slew} { lappend split_leaves $net $loads $dummies }
 }
 set split_buffers 0
-set split_dummies 0
 foreach {net loads dummies} $split_leaves {
-  # The builder's dummy loads even out a leaf's load, which the split undoes, so they go
+  set clusters [sink_clusters $loads $split_span]
+  set centres [lmap cluster $clusters {
+    list [expr {round([tcl::mathop::+ {*}[lmap load $cluster {lindex $load 0}]] / double([llength $cluster]))}] \
+      [expr {round([tcl::mathop::+ {*}[lmap load $cluster {lindex $load 1}]] / double([llength $cluster]))}]
+  }]
   foreach dummy $dummies {
-    odb::dbInst_destroy $dummy
-    incr split_dummies
+    lassign $dummy x y
+    set nearest 0
+    for {set i 1} {$i < [llength $centres]} {incr i} {
+      lassign [lindex $centres $i] cx cy
+      lassign [lindex $centres $nearest] nx ny
+      if {abs($cx - $x) + abs($cy - $y) < abs($nx - $x) + abs($ny - $y)} { set nearest $i }
+    }
+    lset clusters $nearest end+1 $dummy
   }
-  foreach cluster [sink_clusters $loads $split_span] {
-    set x [expr {round([tcl::mathop::+ {*}[lmap load $cluster {lindex $load 0}]] / double([llength $cluster]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap load $cluster {lindex $load 1}]] / double([llength $cluster]))}]
-    insert_clock_buffer [lmap load $cluster {lindex $load 2}] $split_master cts_split$split_buffers $x $y
+  foreach cluster $clusters centre $centres {
+    insert_clock_buffer [lmap load $cluster {lindex $load 2}] $split_master cts_split$split_buffers {*}$centre
     incr split_buffers
   }
 }
-puts "cts: [expr {[llength $split_leaves] / 3}] leaves over $split_slew ps of clock slew at ss split, $split_buffers buffers, $split_dummies dummy loads removed"
+puts "cts: [expr {[llength $split_leaves] / 3}] leaves over $split_slew ps of clock slew at ss split, $split_buffers buffers"
 detailed_placement
 estimate_parasitics -placement
 
