@@ -189,11 +189,11 @@ design area.
      - 0
      - 14,734
    * - 19
-     - b35bf6f (frozen), ``make gds`` at 295d599 from run 18's detailed route
-     - GDS (not signed off)
+     - b35bf6f (frozen), ``make gds`` at 295d599 from run 18's detailed route, ``make signoff`` at 9a5ce53
+     - sign-off: OPEN, 25 checks pass; slack and clocks open
      - -194.9
-     - -128.4
-     - -5.5 (FF)
+     - -126.3
+     - -26.0 (FF, capture)
      - 0
      - 0
      - 14,734

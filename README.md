@@ -7,9 +7,9 @@ for that thread, whenever the ROB, load queue, store queue and scheduler credits
 bank ranges are set over the core's register ring. The block is one flat level, `raq`, in ASAP7 at 850 MHz,
 with functional, shift and capture modes.
 
-![Routed raq, run 17](runs/images/run17_final.png)
+![Routed raq, run 19](runs/images/run19_final.png)
 
-The picture shows the routed block of run 17 without its supply grid: the 5:1 strip with the eight macros in a
+The picture shows the routed block of run 19 without its supply grid: the 5:1 strip with the eight macros in a
 row across the middle and the centre slice, which holds the arbiter and pools, without a macro. The signal wires
 crowd the middle third, where the rename and dispatch pins and both crossbars meet.
 
@@ -17,45 +17,42 @@ crowd the middle third, where the rename and dispatch pins and both crossbars me
 
 The design is not signed off. Only a `SIGNOFF PASS` of the full `signoff run signoff/raq.toml` signs it off.
 Run 17, the fourth `make signoff` from a clean checkout (the inputs of commit de708e6), built the block
-to GDS in 3 hours 43 minutes, wrote the views and passed every own check, and every bad case failed as it must
-(`ir-shift-bad` once its feed point was moved back onto the grid in d5641ae). Its sign-off command, completed
-by a second `make signoff` in the same clone and build folder with every stage up to date, took 4 hours 17
-minutes and gave `SIGNOFF FAIL`: 21 checks pass; slack, clocks and electrical are open on the pending list; sdc,
-constrained and exceptions failed only because their pending rows had nothing left to cover, and those rows are
-gone. Run 18 then routed run 17's tree with the clocks on M6 and M7 and with the ECO's hold mending: global
-route without overflow, and on the ECO's own timing of the extracted wires setup -188.2 ps, hold -5.2 ps at FF
-and 76 slew misses. Run 19 repeated its ECO with a split of slow high-fanout nets: no slew miss, setup -194.9
-ps. Neither has been through sign-off. Every figure below names the run that made it; the
-runs are recorded in [runs/](runs/README.rst). Figures that rest on the macros' typical-only Liberty are
-estimates.
+to GDS from an empty build folder in 3 hours 43 minutes; its sign-off command was completed by a second
+`make signoff` in the same clone. Runs 18 and 19 then rebuilt the stages from global route on, in clean clones,
+with the clocks routed on M6 and M7 and the ECO's hold mending and split of slow nets. Run 19's `make signoff`
+(the inputs of 9a5ce53, every stage up to date by its inputs' signature) ran to the end in 3 hours 31 minutes:
+`SIGNOFF OPEN`, 25 checks pass, and slack and clocks are open, each with its figures on the pending list. The
+views and every own check passed, and every bad case failed as it must. Every figure below names the run that
+made it; the runs are recorded in [runs/](runs/README.rst). Figures that rest on the macros' typical-only
+Liberty are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Rename rate, workload run | 8 per cycle (7.98) | 8.00 | run 17, sign-off's bench |
-| Dispatch rate, workload run | 8 per cycle (7.98) | 8.00 | run 17, sign-off's bench |
-| Latency through the banks | at most 8 cycles | 5 | run 17, sign-off's bench |
-| Latency through the bypass | at most 5 cycles | 4 | run 17, sign-off's bench |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | run 17, sign-off |
-| Code coverage | 90% of lines and branches | 100% of lines and branches | run 17, sign-off |
-| Control outputs known after reset | none unknown | none unknown | run 17, `four-state` |
+| Rename rate, workload run | 8 per cycle (7.98) | 8.00 | run 19, sign-off's bench |
+| Dispatch rate, workload run | 8 per cycle (7.98) | 8.00 | run 19, sign-off's bench |
+| Latency through the banks | at most 8 cycles | 5 | run 19, sign-off's bench |
+| Latency through the bypass | at most 5 cycles | 4 | run 19, sign-off's bench |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | run 19, sign-off |
+| Code coverage | 90% of lines and branches | 100% of lines and branches | run 19, sign-off |
+| Control outputs known after reset | none unknown | none unknown | run 19, `four-state` |
 | Cells | about 50,000 planned, 100,000 bar | 88,021 in all (`SCHED_PARTS` = 2; run 01 gives the choice) | run 17 synthesis |
-| Starting utilization | 52% | 51.99%, core 357.97 x 71.82 um | run 17, `check-targets` |
-| SLVT share | at most 35% of cells | 17.6% | run 17, `check-targets` |
-| Setup at SS, routed and extracted | slack >= 0 | -210.3 ps, through the credit loop; -7.1 ps to `scan_out[14]` in func | run 17, sign-off |
-| Hold | slack >= 0 | -59.3 / -59.3 / -61.7 ps at SS / TT / FF in func and capture (from `ren_uop[445]`), -43.6 / -52.3 / -60.1 ps in shift (a scan link) | run 17, sign-off |
-| Setup in shift | slack >= 0 | met at every corner | run 17, sign-off |
-| Minimum pulse width | slack >= 0 | met in every mode and corner | run 17, sign-off |
-| Slew, capacitance | Liberty's | 46 / 62 / 98 SE pins over the slew limit at SS / TT / FF (worst 366.5 ps against 320 ps), no capacitance miss | run 17, sign-off |
-| Clock slew, port-register skew | 60 ps at TT; port registers within 58.8 ps of the mean | clock slew up to 100.3 ps at TT at 97 of 10,464 clock pins; port skew 78.5 ps at SS and 63.2 ps at TT in func (237 and 30 of 4,550 port registers) | run 17, sign-off |
-| Power at the workload's steady state | (for IR) | 92.3 mW (estimate, typical-only macro view) | run 17, sign-off's IR log |
-| Cut-line use at global route | about 70% derated (review R4) | 76.4% at cut 5, no overflow (run 17: 75.2%, 192 overflows) | run 18 |
-| Detailed route, DRC, LVS | clean | 0 router violations after the ECO; sign-off's DRC (60 sampled windows) and LVS pass | run 17, sign-off |
-| Static IR drop, full shift activity | 3% | 0.78% (VDD), 0.89% (VSS) at 27.5 mW | run 17, `ir-shift` |
-| Static IR drop, functional | 2.4% at peak workload | 2.26% on VDD, 2.09% on VSS (estimate, typical-only macro view) | run 17, sign-off |
-| 16 scan chains within 1% | 1% | 653 flip-flops in every chain, 84 slices (widest 10.42 um) | run 17, `check-floorplan` |
-| Shift-edge spacing of adjacent groups | 400 ps at SS and FF | 1,073.8 ps at SS and 501.3 ps at FF between groups 2 and 3 | run 17, `shift-edges` |
-| Scan shift simulation, every chain across changes of `scan_en` | one edge a period at every root | passes at SS and FF in all five cases | run 17, `scan-shift-sim` |
-| Hold buffers | under 8% of cell area | 4.86% on run 17's final block (9,230 buffers) | run 17, `hold-buffers` |
+| Starting utilization | 52% | 51.99%, core 357.97 x 71.82 um | run 19, `check-targets` |
+| SLVT share | at most 35% of cells | 17.6% | run 19, `check-targets` |
+| Setup at SS, routed and extracted | slack >= 0 | -194.9 ps, through the credit loop (2,017 endpoints); -15.4 ps to `scan_out[10]` in func | run 19, sign-off |
+| Hold | slack >= 0 | -5.5 ps at FF in func and shift (a scan link); -8.2 / -19.2 / -26.0 ps at SS / TT / FF in capture (ring stop into the core); met at the other corners | run 19, sign-off |
+| Setup in shift | slack >= 0 | met at every corner | run 19, sign-off |
+| Minimum pulse width | slack >= 0 | met in every mode and corner | run 19, sign-off |
+| Slew, capacitance | Liberty's | met in every mode and corner (run 17: 98 SE pins over at FF) | run 19, sign-off |
+| Clock slew, port-register skew | 60 ps at TT; port registers within 58.8 ps of the mean | clock slew up to 111.86 ps at TT at 62 of 10,464 clock pins; port skew 69.3 ps at SS in func (210 of 4,550 port registers), met at TT and FF | run 19, sign-off |
+| Power at the workload's steady state | (for IR) | 91.8 mW (estimate, typical-only macro view) | run 19, sign-off's power log |
+| Cut-line use at global route | about 70% derated (review R4) | 76.4% at cut 5, no overflow (run 17: 75.2%, 192 overflows) | run 18, the global route of run 19's block |
+| Detailed route, DRC, LVS | clean | 0 router violations after the ECO; sign-off's DRC (60 sampled windows) and LVS pass | run 19, sign-off |
+| Static IR drop, full shift activity | 3% | 0.78% (VDD), 0.89% (VSS) | run 19, `ir-shift` |
+| Static IR drop, functional | 2.4% at peak workload | 2.25% on VDD, 2.05% on VSS (estimate, typical-only macro view) | run 19, sign-off |
+| 16 scan chains within 1% | 1% | 653 flip-flops in every chain, 84 slices (widest 10.42 um) | run 19, `check-floorplan` |
+| Shift-edge spacing of adjacent groups | 400 ps at SS and FF | 1,073.8 ps at SS and 501.3 ps at FF between groups 2 and 3 | run 19, `shift-edges` |
+| Scan shift simulation, every chain across changes of `scan_en` | one edge a period at every root | passes at SS and FF in all five cases | run 19, `scan-shift-sim` |
+| Hold buffers | under 8% of cell area | 4.57% (8,675 buffers, 632.5 of 13,831.2 um2) | run 19, `hold-buffers` |
 
 ## What is closed and what is open
 
@@ -63,12 +60,14 @@ Closed: the specification, interface, review table and the Murphi model checks; 
 shift-group clock roots; the self-checking testbench, whose runs pass and cover every line and branch; the
 constraints for all three modes; the flow from synthesis to GDS, with an ECO stage that routes in a session of
 its own; four `make signoff` runs from a clean checkout (runs 10, 13, 15 and 17), of which run 15's sign-off command
-had not ended when it was recorded and run 17's was completed by a second `make signoff` in its own build folder. The RTL is frozen as it stands after commit b35bf6f: the specification's RTL freeze section gives
-the reasons and the outline (core 357.97 x 71.82 um, die 360.13 x 73.98 um at 52% starting utilization). A later
-RTL change needs a reason from a report, a review or a failing test. On run 17's block the sign-off command
-passed design, size, structure, placement, bench, coverage, grid, crossings, gate simulation, equivalence, DRC,
-LVS, macros, mutants, power, RTL match, parasitics, corners, routing, IR drop and goals, and sdc, constrained
-and exceptions passed every item but their stale pending rows.
+had not ended when it was recorded and run 17's was completed by a second `make signoff` in its own build
+folder, and run 19's `make signoff` on stages that runs 17 to 19 built in clean clones, which ran to the end with
+every miss on the pending list. The RTL is frozen as it stands after commit b35bf6f: the specification's RTL
+freeze section gives the reasons and the outline (core 357.97 x 71.82 um, die 360.13 x 73.98 um at 52% starting
+utilization). A later RTL change needs a reason from a report, a review or a failing test. On run 19's block the
+sign-off command passed design, size, structure, placement, bench, coverage, grid, crossings, gate simulation,
+equivalence, DRC, LVS, macros, mutants, power, RTL match, parasitics, corners, routing, IR drop, electrical,
+constrained, exceptions, sdc and goals.
 
 Four mutants survive, and no run can tell them apart at the ports: an inverted constant in a pool's saturation
 of its shared room (equivalent), the clock-gate enable of staging slot 5 (power only), the core tree's shift
@@ -77,25 +76,25 @@ select stuck at 1 (in the RTL every register sits on group 0, whose two branches
 runs without assertions). The specification's Mutants section gives the reasoning.
 
 Open, each listed with its figure in `signoff/pending`:
-- Setup. The credit loop misses by 210 ps at SS in run 17 (199 ps in run 15). Its worst paths cross the strip
-  twice, between pools spread along it and the pick, on long buffered wires. Run 16's trial fence, which keeps
+- Setup. The credit loop misses by 194.9 ps at SS in run 19 (210.3 ps in run 17). Its worst paths cross the
+  strip twice, between pools spread along it and the pick, on long buffered wires, and launch and capture on
+  different group trees, whose common clock path ends at the multiplexer. Run 16's trial fence, which keeps
   the loop's cells on the centre slice during global placement, placed the loop at -49.9 ps against -125.7 ps,
   but the tree then clocked the input stage's gated offer registers late, and a second trial left the strip's
   east end without flip-flops for the scan slices. The fence is not in the flow. A bank register's path to
-  `scan_out[14]` misses its func budget by 7.1 ps.
-- Hold misses of up to 62 ps after the ECO in run 17, at FF in every mode. Routing had delayed the gated
-  clocks by up to 79 ps against the tree stage's estimate, on long clock routes that wandered over M4 and M5.
-  Run 18 routes clocks on M6 and M7 (95ab70d) and routes the ECO's mending step (dfcce20): on the ECO's timing
-  of the extracted wires hold is +20.0 ps at SS and -5.2 ps at FF, not yet judged by sign-off.
-- Slew. The ECO's route of run 17 left 98 SE pins over the slew limit at FF (46 at SS). The misses lie on nets
-  of 58 to 91 loads that the ECO's slew repair hung on one BUFx24 each, whose routes are long chains on M2 and
-  M3; `repair_design` passes them, since it judges slew on its own estimates (run 18, where 76 pins remain).
-  Run 19's ECO (295d599) splits such nets into runs of 16 loads, and its route leaves no slew miss on the ECO's
-  own timing, for 6.7 ps more setup miss; it has not been through sign-off.
-- Clocks. Clock slew reaches 100.3 ps at TT against 60 ps at 97 clock pins, and the port registers' skew is
-  78.5 ps at SS against 58.8 ps, in run 17. Run 18's clock layers are not yet judged by sign-off.
-- The ECO's route sessions stop with DRT-1231 on scan pins of nets that it did not touch: two of three sessions
-  in run 18, about 25 minutes each.
+  `scan_out[10]` misses its func budget by 15.4 ps.
+- Hold. -5.5 ps at FF in func and shift on a scan link, and -26.0 ps at FF in capture from ring-stop registers
+  into the core: in capture both trees take `scan_clk`, while the ECO repairs hold on the functional
+  constraints, where the ring and the core are different clocks.
+- Clocks. Clock slew reaches 111.86 ps at TT against 60 ps at 62 clock pins, on leaves whose few sinks lie up
+  to 100 um apart, and the port registers' skew is 69.3 ps at SS against 58.8 ps, because the builder does
+  not balance the slot gates' trees against the rest. Run 20's tree stage splits such leaves and delays the
+  gated branches: on an own probe of its detailed route, 8 clock pins read over 60 ps at TT (up to 78.8 ps).
+  Its ECO route had not converged when this was written, and it has not been through sign-off.
+- The ECO's route sessions stop with DRT-1231 on scan pins of nets that it did not touch: two of three
+  sessions in run 19 and the first in run 20, about 25 minutes each.
+- A `make signoff` from an empty build folder takes about 3 hours 45 minutes of flow and 3 hours 30 minutes of
+  sign-off command, over 7 hours in all; run 19's sign-off judged stages built across three runs.
 
 ## Using the repository
 
