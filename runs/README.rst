@@ -197,6 +197,15 @@ design area.
      - 0
      - 0
      - 14,734
+   * - 20
+     - b35bf6f (frozen), ``make gds`` at 3938aa8 from run 19's placement
+     - stopped in the ECO's route (4,386 violations after 10 iterations)
+     - -198.9 (ECO's input)
+     - -142.9
+     - -55.3 (FF, ECO's input)
+     - 0
+     - not routed after the ECO
+     - 14,734
 
 Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rst>`_,
 `run 03 <03-timing-driven-placement.rst>`_, `run 04 <04-slot-clock-gates.rst>`_,
@@ -207,4 +216,5 @@ Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rs
 `run 13 <13-held-inputs-and-eco.rst>`_, `run 14 <14-balanced-delay-line.rst>`_,
 `run 15 <15-frozen-rtl-signoff.rst>`_, `run 16 <16-credit-loop-fence.rst>`_,
 `run 17 <17-one-clock-a-group-signoff.rst>`_,
-`run 18 <18-clock-layers-and-second-eco.rst>`_, `run 19 <19-split-slow-nets.rst>`_.
+`run 18 <18-clock-layers-and-second-eco.rst>`_, `run 19 <19-split-slow-nets.rst>`_,
+`run 20 <20-clock-leaves-and-gated-branches.rst>`_.
