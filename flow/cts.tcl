@@ -133,13 +133,8 @@ estimate_parasitics -placement
 # Note that this moves each group's shift edge by the same amount, which only evens out the delay line's steps.
 set_propagated_clock [all_clocks]
 
-# Collect the register and macro clock pins below a clock net, through buffers, and through clock gates
-# too unless a list of gates is asked for, which then names the gates met next below the net
-proc clock_sinks {root {gates_name ""}} {
-  if {$gates_name ne ""} {
-    upvar 1 $gates_name gates
-    set gates {}
-  }
+# Collect the register and macro clock pins below a group root, through buffers and clock gates
+proc group_sinks {root} {
   set sinks {}
   set nets [list $root]
   while {[llength $nets]} {
@@ -149,9 +144,7 @@ proc clock_sinks {root {gates_name ""}} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {$gates_name ne "" && [string match ICG* $master]} {
-        lappend gates $inst
-      } elseif {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+      if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
         }
@@ -213,166 +206,6 @@ proc insert_root_buffer {switch master name} {
   $buffer setPlacementStatus PLACED
 }
 
-# A clock net's sinks: register and macro clock pins and clock gates' clock pins
-proc clock_sink {iterm} {
-  set inst [$iterm getInst]
-  set pin [[$iterm getMTerm] getName]
-  if {[$inst isBlock]} { return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}] }
-  return [expr {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]] && $pin eq "CLK"}]
-}
-
-# Cut a list of {x y pin} loads in half along its longer side until each part spans at most span in x and y
-proc sink_clusters {loads span} {
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $loads] == 1 || ($width <= $span && $height <= $span)} { return [list $loads] }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [sink_clusters [lrange $sorted 0 [expr {$half - 1}]] $span] \
-    [sink_clusters [lrange $sorted $half end] $span]]
-}
-
-# Put a clock buffer at the centre of each run of loads, and mark both of its nets as clock nets
-proc insert_clock_buffer {pins master name x y} {
-  set block [ord::get_db_block]
-  set inserted [insert_buffer -buffer_cell $master -load_pins $pins -buffer_name $name -net_name ${name}_net]
-  set buffer [$block findInst [get_full_name $inserted]]
-  if {$buffer eq "NULL"} { error "cts: insert_buffer made no buffer $name" }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  foreach iterm [$buffer getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [lsearch -exact {POWER GROUND} [[$iterm getMTerm] getSigType]] < 0} { $net setSigType CLOCK }
-  }
-  return $buffer
-}
-
-# Split the tree's slow leaf nets. The builder clusters a few sinks loosely: on run 19 one bank's gated leaf
-# drove 12 registers from x = 37.7 to 144.1 um. An own probe of that routed block on its extracted wires read
-# 62 register clock pins over the specification's 60 ps of slew at TT, up to 111.9 ps, and every leaf that
-# drives them read over 40 ps at SS on the tree stage's estimate. The sinks of such a leaf are cut into
-# clusters of at most 20 by 20 um, and each cluster gets a buffer at its centre, so that all the leaf's sinks
-# take the same one stage more.
-set split_master BUFx12_ASAP7_75t_L
-set split_slew 40.0
-set split_span [expr {20 * [$block getDbUnitsPerMicron]}]
-set split_leaves {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
-  set loads {}
-  set dummies {}
-  set slowest 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    lassign [$iterm getAvgXY] found x y
-    if {[string match clkload* [[$iterm getInst] getName]]} {
-      # The builder's dummy loads even out a leaf's load: each one goes with the cluster nearest to it
-      lappend dummies [list $x $y $pin]
-      continue
-    }
-    if {![clock_sink $iterm]} {
-      set loads {}
-      break
-    }
-    set slew [get_property $pin slew_max_rise]
-    if {![string is double -strict $slew]} { error "cts: no clock slew at [get_full_name $pin]" }
-    set slowest [expr {max($slowest, $slew)}]
-    lappend loads [list $x $y $pin]
-  }
-  if {[llength $loads] && $slowest > $split_slew} { lappend split_leaves $net $loads $dummies }
-}
-set split_buffers 0
-foreach {net loads dummies} $split_leaves {
-  set clusters [sink_clusters $loads $split_span]
-  set centres [lmap cluster $clusters {
-    list [expr {round([tcl::mathop::+ {*}[lmap load $cluster {lindex $load 0}]] / double([llength $cluster]))}] \
-      [expr {round([tcl::mathop::+ {*}[lmap load $cluster {lindex $load 1}]] / double([llength $cluster]))}]
-  }]
-  foreach dummy $dummies {
-    lassign $dummy x y
-    set nearest 0
-    for {set i 1} {$i < [llength $centres]} {incr i} {
-      lassign [lindex $centres $i] cx cy
-      lassign [lindex $centres $nearest] nx ny
-      if {abs($cx - $x) + abs($cy - $y) < abs($nx - $x) + abs($ny - $y)} { set nearest $i }
-    }
-    lset clusters $nearest end+1 $dummy
-  }
-  foreach cluster $clusters centre $centres {
-    insert_clock_buffer [lmap load $cluster {lindex $load 2}] $split_master cts_split$split_buffers {*}$centre
-    incr split_buffers
-  }
-}
-puts "cts: [expr {[llength $split_leaves] / 3}] leaves over $split_slew ps of clock slew at ss split, $split_buffers buffers"
-detailed_placement
-estimate_parasitics -placement
-
-# Delay the gated branches of the core trees to the group's ungated registers. Given the nets, the builder
-# does not balance a gate's tree against the rest, and on run 19's routed block the slot gates' registers, which
-# hold the input and output ports, were clocked 36 to 55 ps ahead of the ungated mean at SS on average, and up to
-# 72 ps, against the specification's port skew limit of 5% of the period. Buffers go in front of each gate's
-# clock pin, placed at the gate: one in the first pass, then as many as a nominal step of 18 ps calls for, then
-# as many as the second pass's step calls for. Each gate's clock pin also gets a short wire of its own, where
-# the leaf's wire gave up to 122 ps of slew at TT on run 19.
-set delay_master BUFx4_ASAP7_75t_L
-set delay_buffers 0
-set delay_step 18.0
-for {set group 0} {$group < 4} {incr group} {
-  set switch [$block findInst u_core_shift_roots.u_switch$group.combine]
-  set registers [clock_sinks [[$switch findITerm Y] getNet] gates]
-  if {![llength $registers] || ![llength $gates]} { error "cts: core group $group has no ungated registers or no clock gates" }
-  set gate_sinks {}
-  foreach gate $gates {
-    set pins [clock_sinks [[$gate findITerm GCLK] getNet]]
-    if {[llength $pins]} { dict set gate_sinks $gate $pins }
-  }
-  set added [dict map {gate pins} $gate_sinks { expr 0 }]
-  set last {}
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    set target [mean_arrival $registers arrival_max_rise]
-    set inserted 0
-    set behind {}
-    dict for {gate pins} $gate_sinks {
-      set mean [mean_arrival $pins arrival_max_rise]
-      lappend behind [expr {$target - $mean}]
-      # The first buffer also takes the leaf's wire off the gate, so only the second pass's buffers give a step
-      set step $delay_step
-      if {$pass == 3} {
-        lassign [dict get $last $gate] previous count
-        if {$count > 0} { set step [expr {min(30.0, max(10.0, ($mean - $previous) / $count))}] }
-      }
-      if {$pass == 1} {
-        set count [expr {$target - $mean > 10.0 ? 1 : 0}]
-      } else {
-        set count [expr {max(0, int(floor(($target - $mean - 5.0) / $step)))}]
-      }
-      dict set last $gate [list $mean $count]
-      lassign [$gate getLocation] x y
-      for {set buffer 0} {$buffer < $count} {incr buffer} {
-        insert_clock_buffer [get_pins "[$gate getName]/CLK"] $delay_master cts_gate_delay$delay_buffers $x $y
-        incr delay_buffers
-        incr inserted
-        dict incr added $gate
-      }
-    }
-    puts [format "cts: core group %d gate pass %d, ungated mean %.1f ps at ss, gated means %.1f to %.1f ps behind, %d buffers added" \
-      $group $pass $target [tcl::mathfunc::min {*}$behind] [tcl::mathfunc::max {*}$behind] $inserted]
-    if {$inserted == 0} break
-    detailed_placement
-    estimate_parasitics -placement
-  }
-  set target [mean_arrival $registers arrival_max_rise]
-  set behind [lmap pins [dict values $gate_sinks] { expr {$target - [mean_arrival $pins arrival_max_rise]} }]
-  puts [format "cts: core group %d, %d gates with %d buffers, gated means %.1f to %.1f ps behind the ungated %.1f ps at ss" \
-    $group [dict size $gate_sinks] [tcl::mathop::+ {*}[dict values $added]] [tcl::mathfunc::min {*}$behind] \
-    [tcl::mathfunc::max {*}$behind] $target]
-}
-puts "cts: $delay_buffers buffers in front of clock gates"
-
 set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set group_sinks {}
 set target 0.0
@@ -380,7 +213,7 @@ foreach tree {core ring} {
   set sinks {}
   for {set group 0} {$group < 4} {incr group} {
     set switch [$block findInst u_${tree}_shift_roots.u_switch$group.combine]
-    set pins [clock_sinks [[$switch findITerm Y] getNet]]
+    set pins [group_sinks [[$switch findITerm Y] getNet]]
     if {![llength $pins]} { error "cts: no registers below the $tree group $group root" }
     dict set sinks $group $pins
     set target [expr {max($target, [group_insertion $tree $group $pins])}]

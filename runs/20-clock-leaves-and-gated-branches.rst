@@ -40,7 +40,7 @@ average at SS, and the ungated registers 17 ps after it. Run 17's sign-off found
 Changes
 -------
 
-- f9fc066, 7454b75 and 3938aa8, tree stage: each leaf whose sinks read over 40 ps of clock slew at SS on the
+- f9fc066, 7454b75 and 3938aa8, tree stage (taken out again afterwards, see Outcome): each leaf whose sinks read over 40 ps of clock slew at SS on the
   estimate is cut into clusters of at most 20 by 20 um, each behind a ``BUFx12`` at its centre; the builder's
   dummy loads go with the nearest cluster. Then ``BUFx4`` buffers go in front of each core clock gate, at the
   gate, until its registers' mean arrival at SS is within reach of the group's ungated registers: one in a
@@ -180,8 +180,10 @@ the cells placed there, on each run's database after the ECO's changes, shows wh
 Outcome
 -------
 
-The tree stage's changes stay in the flow: on the detailed route they cut the slow clock pins from 62 to 8
-and the spread of the core registers' arrival at SS from 29.5 to 17.8 ps. They are not yet a routed block.
-Before the next full run, the split buffers need a place nearer their leaf's driver or a stronger wire, so
-that they do not add late arrivals and hold buffers, and the ECO's route needs room at cut 5 under the
-staging slots. Not done: the final stage, the GDS, the views, sign-off and the own checks.
+On the detailed route the tree stage's changes cut the slow clock pins from 62 to 8 and the spread of the core
+registers' arrival at SS from 29.5 to 17.8 ps, but they gave no routed block. They are taken out of the flow
+again, so that the flow builds run 19's signed-off tree, and ``20-clock-leaves-and-gated-branches.patch`` in
+this folder holds them (``git diff 295d599 3938aa8 -- flow/cts.tcl``). Before they go back in, the split
+buffers need a place nearer their leaf's driver or a stronger wire, so that they do not add late arrivals and
+hold buffers, and the ECO's route needs room at cut 5 under the staging slots. The ECO's retry on every named
+pin stays in the flow. Not done: the final stage, the GDS, the views, sign-off and the own checks.

@@ -88,8 +88,8 @@ Open, each listed with its figure in `signoff/pending`:
   constraints, where the ring and the core are different clocks.
 - Clocks. Clock slew reaches 111.86 ps at TT against 60 ps at 62 clock pins, on leaves whose few sinks lie up
   to 100 um apart, and the port registers' skew is 69.3 ps at SS against 58.8 ps, because the builder does
-  not balance the slot gates' trees against the rest. Run 20's tree stage splits such leaves and delays the
-  gated branches: on an own probe of its detailed route, 8 clock pins read over 60 ps at TT (up to 78.8 ps).
+  not balance the slot gates' trees against the rest. Run 20's trial of the tree stage (a patch in `runs/`,
+  not in the flow) splits such leaves and delays the gated branches: on an own probe of its detailed route, 8 clock pins read over 60 ps at TT (up to 78.8 ps).
   Its ECO route did not converge (4,386 violations after ten iterations, most of them under the staging slots
   at cut 5, where the new clock buffers and 162 more hold buffers went), so run 20 was stopped before its GDS.
 - The ECO's route sessions stop with DRT-1231 on scan pins of nets that it did not touch: two of three
