@@ -69,7 +69,7 @@ Verdict
 up to date. The pending list had been brought to the ECO's figures first: the electrical row was taken out,
 since the ECO read no slew miss on the extracted wires. Every stage of this block was built by ``make gds`` in
 a clean clone (runs 17, 18 and 19) and taken over only where its inputs' signature matched, so the command
-judged what the committed files build; no single session has built it from an empty build folder.
+judged what the committed files build; no single `make signoff` has built it from an empty build folder.
 
 The command took 12,631 s, against 15,449 s on run 17::
 
