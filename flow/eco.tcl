@@ -43,6 +43,91 @@ if {[info exists ::env(ECO_ROUTE_ODB)]} {
   exit 0
 }
 
+# Time hold in capture mode in a session of its own, on a database and its parasitics, and write each endpoint
+# between the ring and core trees under the margin with its worst slack at SS or FF. In capture both trees take
+# scan_clk, so the paths from the ring stop into the core, which the functional constraints leave to a bounded
+# crossing, are timed for hold.
+if {[info exists ::env(ECO_CAPTURE_ODB)]} {
+  define_corners ss ff
+  foreach corner {ss ff} {
+    read_libraries [string toupper $corner] $corner
+  }
+  read_db $::env(ECO_CAPTURE_ODB)
+  set_estimate_rc
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_DIR)/constraints/capture.sdc
+  set_propagated_clock [all_clocks]
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::env(ECO_CAPTURE_SPEF)
+  }
+  # Only the paths between the trees: within a tree, and from or to a port, capture times the same paths as func,
+  # whose own repair below sees them
+  set ring {}
+  set core {}
+  foreach cell [all_registers -cells] {
+    if {[string match u_ring_stop.* [get_full_name $cell]]} { lappend ring $cell } else { lappend core $cell }
+  }
+  # Each short path is listed by the first load pin after its launching register, so that a buffer there
+  # delays the path between the trees and not the paths inside the core that share its endpoint. Several
+  # endpoints behind one such pin take its worst slack.
+  set short {}
+  set worst {}
+  set endpoints {}
+  foreach corner {ss ff} {
+    dict set worst $corner [sta::worst_slack -min -scene $corner]
+    foreach {from to} [list $ring $core $core $ring] {
+      set launching {}
+      foreach cell $from { dict set launching [get_full_name $cell] 1 }
+      foreach path [find_timing_paths -path_delay min -scenes $corner -from $from -to $to \
+                      -slack_max $::env(ECO_CAPTURE_MARGIN) -group_path_count 100000 -endpoint_path_count 1] {
+        set end [get_full_name [$path pin]]
+        dict set endpoints $end 1
+        # Walk back from the endpoint to the launching register's output; the pin before it is the first load
+        set pins [[$path path] pins]
+        set name $end
+        for {set index 1} {$index < [llength $pins]} {incr index} {
+          set pin [lindex $pins $index]
+          if {[$pin is_top_level_port] || ![dict exists $launching [get_full_name [get_cells -of_objects $pin]]]} continue
+          set name [get_full_name [lindex $pins [expr {$index - 1}]]]
+          break
+        }
+        set slack [expr {[$path slack] * 1e12}]
+        if {![dict exists $short $name] || $slack < [dict get $short $name]} { dict set short $name $slack }
+      }
+    }
+  }
+  set file [open $::env(ECO_CAPTURE_OUT) w]
+  dict for {name slack} $short { puts $file [list $name $slack] }
+  close $file
+  set between [expr {[dict size $short] ? "[format %.1f [tcl::mathfunc::min {*}[dict values $short]]] ps" : "no path"}]
+  puts [format "eco: capture hold: %.1f ps at SS, %.1f ps at FF, %s between the trees under the margin, %d endpoints there under %s ps behind %d pins" \
+    [dict get $worst ss] [dict get $worst ff] $between [dict size $endpoints] $::env(ECO_CAPTURE_MARGIN) [dict size $short]]
+  exit 0
+}
+
+# Time a database in capture mode in the session above, and return its short endpoints as a dictionary
+proc capture_hold {odb spef margin} {
+  global build
+  set out $build/reports/eco_capture_short.txt
+  file delete $out
+  set command [list openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) [file normalize [info script]]]
+  set ::env(ECO_CAPTURE_ODB) $odb
+  set ::env(ECO_CAPTURE_SPEF) $spef
+  set ::env(ECO_CAPTURE_MARGIN) $margin
+  set ::env(ECO_CAPTURE_OUT) $out
+  exec {*}$command |& tee $build/logs/eco_capture.log >@ stdout
+  unset ::env(ECO_CAPTURE_ODB)
+  if {![file exists $out]} { error "eco: the capture session wrote no list of endpoints" }
+  set short {}
+  set file [open $out]
+  while {[gets $file line] >= 0} {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} { error "eco: unreadable capture line: $line" }
+    dict set short {*}$line
+  }
+  close $file
+  return $short
+}
+
 # Read the slow and fast corners and the routed database
 set sdc $::env(PROJECT_DIR)/constraints/func.sdc
 define_corners ss ff
@@ -90,8 +175,12 @@ proc report_corners {step} {
 }
 set before [report_corners before]
 
+# Find the endpoints short of hold in capture mode, on the routed wires, with the same margin as in func
+set mend_target 15
+set capture_short [capture_hold $build/5_2_droute.odb $build/5_2_droute.spef $mend_target]
+
 # Decide whether anything needs repair
-set violating [expr {[dict get $before electrical] > 0}]
+set violating [expr {[dict get $before electrical] > 0 || [dict size $capture_short] > 0}]
 foreach key {setup_ss setup_ff hold_ss hold_ff} {
   if {[dict get $before $key] < 0} { set violating 1 }
 }
@@ -204,6 +293,53 @@ puts "eco: repairing setup, with [llength $clock_cells] clock network cells kept
 repair_timing -setup -sequence "vt_swap" -skip_pin_swap -repair_tns 0 -max_iterations 20 -verbose
 foreach inst $clock_cells { $inst setDoNotTouch 0 }
 
+# Mend hold in capture mode first, so that the functional repair below sees these buffers. In run 19 sign-off
+# read -26.0 ps at FF in capture from the ring stop into the core: there both trees take scan_clk, and the ring
+# tree reaches its registers about 70 ps before the core tree reaches theirs. In func the same paths are a
+# crossing bounded by set_max_delay, so a buffer goes only where that bound and every other setup check at the
+# pin keep 50 ps after it, at twice a buffer's FF delay, as in the mending below. The buffers go in front of the
+# first load after the launching register, which the capture session names. The shortfall comes from the routed
+# database before any repair, and the functional repair adds no delay that it would count twice.
+set mend_step 12
+set mend_buffer BUFx2_ASAP7_75t_R
+
+# Return how many mending buffers a pin takes for its hold slack, or why it takes none: a port, the clock
+# network, or too little setup slack for one buffer
+proc mend_count {name slack} {
+  global mend_target mend_step
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { return port }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[$inst isDoNotTouch] || [regexp {^u_(core|ring)_(shift_roots|clock_mux)} [$inst getName]]} {
+    return "clock network"
+  }
+  set count [expr {min(4, int(ceil(($mend_target - $slack) / $mend_step)))}]
+  set setup [get_property $pin slack_max]
+  if {[string is double -strict $setup] && $setup < 1e6} {
+    set count [expr {min($count, int(floor(($setup - 50) / (2 * $mend_step))))}]
+  }
+  if {$count < 1} { return setup }
+  return $count
+}
+
+set capture_buffers 0
+set capture_skipped {}
+set capture_counts {}
+dict for {name slack} $capture_short {
+  set count [mend_count $name $slack]
+  if {[string is integer -strict $count]} { dict set capture_counts $name $count } else { dict set capture_skipped $name $count }
+}
+# Insert once every pin is sized, since a timing query after each change would time the block again
+dict for {name count} $capture_counts {
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
+    insert_buffer -buffer_cell $mend_buffer -load_pins [get_pins $name] -buffer_name eco_capture$capture_buffers \
+      -net_name eco_capture_net$capture_buffers
+    incr capture_buffers
+  }
+}
+dict for {name reason} $capture_skipped { puts "eco: capture hold not mended at $name ($reason)" }
+puts "eco: capture hold mending, [dict size $capture_short] pins under $mend_target ps, $capture_buffers buffers added"
+
 # Repair hold with scan_en free, as in the clock tree stage, with new buffers bounded at 2% of the cells in
 # each pass. A buffer goes only where the endpoint keeps 50 ps of setup slack after it, to cover the wire that
 # the estimate misses. The repair stops with RSZ-0060 at the bound and keeps what it has inserted. The hold
@@ -225,9 +361,6 @@ if {[catch {repair_timing -hold -hold_margin 15 -setup_margin 50 -max_passes 5 -
 # the pin keeps 50 ps of setup slack after them at twice that delay each. Up to three rounds, timed again after
 # each. On run 17's routed database this added 790 buffers and left -4.5 ps at FF on the estimate, with 14 pins
 # that lack the setup slack, in the credit pools' return registers, and two macro inputs, which now take buffers too.
-set mend_target 15
-set mend_step 12
-set mend_buffer BUFx2_ASAP7_75t_R
 set mended 0
 set mend_skipped {}
 for {set round 1} {$round <= 3} {incr round} {
@@ -243,19 +376,8 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set counts {}
   dict for {name slack} $short {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} { dict set mend_skipped $name port; continue }
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[$inst isDoNotTouch] || [regexp {^u_(core|ring)_(shift_roots|clock_mux)} [$inst getName]]} {
-      dict set mend_skipped $name "clock network"
-      continue
-    }
-    set count [expr {min(4, int(ceil(($mend_target - $slack) / $mend_step)))}]
-    set setup [get_property $pin slack_max]
-    if {[string is double -strict $setup] && $setup < 1e6} {
-      set count [expr {min($count, int(floor(($setup - 50) / (2 * $mend_step))))}]
-    }
-    if {$count < 1} { dict set mend_skipped $name setup; continue }
+    set count [mend_count $name $slack]
+    if {![string is integer -strict $count]} { dict set mend_skipped $name $count; continue }
     dict unset mend_skipped $name
     dict set counts $name $count
   }
@@ -437,11 +559,13 @@ if {!$routed} {
   exec {*}$route_command |& tee $route_log >@ stdout
 }
 file delete $route_odb
+unset ::env(ECO_ROUTE_ODB)
 
 # Report timing on the new wires
 foreach corner {ss ff} {
   read_spef -corner $corner $build/6_1_eco.spef
 }
 report_corners after
+capture_hold $build/6_1_eco.part.odb $build/6_1_eco.spef 0
 file rename -force $build/6_1_eco.part.odb $build/6_1_eco.odb
 puts "saved $build/6_1_eco.odb"

@@ -10,11 +10,11 @@ raq,core_area_um2,25709.1
 raq,die_area_um2,26642.1
 raq,excepted_endpoints,12976
 raq,exceptions,21
-raq,hold_slack_ns,-0.025968
+raq,hold_slack_ns,-0.025914
 raq,max_delays_ns,1.176
 raq,period_ns,1.176
-raq,power_mw,91.7723
-raq,setup_slack_ns,-0.194882
+raq,power_mw,91.7708
+raq,setup_slack_ns,-0.190866
 raq,synth_cells,88021
 raq,timed_endpoints,76381
-raq,wire_length_um,879424
+raq,wire_length_um,879335

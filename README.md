@@ -16,7 +16,7 @@ crowd the middle third, where the rename and dispatch pins and both crossbars me
 ## Targets and results
 
 The design is not signed off. Only a `SIGNOFF PASS` of the full `signoff run signoff/raq.toml` signs it off.
-Run 17, the fourth `make signoff` from a clean checkout (the inputs of commit de708e6), built the block
+Run 21, `make signoff NUM_CORES=14` in a clean clone of c7789fb with an empty build folder, built every stage to GDS in 2 hours 24 minutes and ran the sign-off command to the end in 6 hours 3 minutes in all: `SIGNOFF OPEN`, 25 checks pass, slack and clocks open, every own check and bad case as it must be ([its record](runs/21-make-signoff-from-empty.rst)); its timing figures are in `runs/signoff.csv`, and the table below still names run 19 where its figures were not yet compared. Run 17, the fourth `make signoff` from a clean checkout (the inputs of commit de708e6), built the block
 to GDS from an empty build folder in 3 hours 43 minutes; its sign-off command was completed by a second
 `make signoff` in the same clone. Runs 18 and 19 then rebuilt the stages from global route on, in clean clones,
 with the clocks routed on M6 and M7 and the ECO's hold mending and split of slow nets. Run 19's `make signoff`
