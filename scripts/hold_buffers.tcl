@@ -45,8 +45,8 @@ if {$registers == 0 || 2 * $buffered <= $registers} {
 }
 
 # Sum standard cells, leaving out macros, fill, decap and taps, and the buffers that hold repair named.
-# repair_timing -hold names each buffer it inserts hold followed by a number, and the ECO's mending step
-# names its own eco_hold followed by a number.
+# repair_timing -hold names each buffer it inserts hold followed by a number, the ECO's mending step names
+# its own eco_hold followed by a number, and the ECO's capture-mode mending its own eco_capture followed by one.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
   set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
   set cell_area [expr {$cell_area + $area}]
-  if {![regexp {(^|/)(eco_)?hold\d+$} [$inst getName]]} continue
+  if {![regexp {(^|/)(eco_)?hold\d+$|(^|/)eco_capture\d+$} [$inst getName]]} continue
   if {![regexp {^(BUF|HB)} [$master getName]]} {
     fail "[$inst getName] has a hold buffer's name but is a [$master getName]"
   }
