@@ -215,6 +215,15 @@ design area.
      - 0
      - 0
      - 14,734
+   * - 22
+     - b35bf6f (frozen), ``make signoff NUM_CORES=14`` at c2a91bc from an empty build folder
+     - sign-off: OPEN, 25 checks pass; slack and clocks open
+     - -188.9
+     - -119.6
+     - -5.3 (FF)
+     - 0
+     - 0
+     - 14,734
 
 Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rst>`_,
 `run 03 <03-timing-driven-placement.rst>`_, `run 04 <04-slot-clock-gates.rst>`_,
@@ -226,4 +235,5 @@ Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rs
 `run 15 <15-frozen-rtl-signoff.rst>`_, `run 16 <16-credit-loop-fence.rst>`_,
 `run 17 <17-one-clock-a-group-signoff.rst>`_,
 `run 18 <18-clock-layers-and-second-eco.rst>`_, `run 19 <19-split-slow-nets.rst>`_,
-`run 20 <20-clock-leaves-and-gated-branches.rst>`_, `run 21 <21-make-signoff-from-empty.rst>`_.
+`run 20 <20-clock-leaves-and-gated-branches.rst>`_, `run 21 <21-make-signoff-from-empty.rst>`_,
+`run 22 <22-make-signoff-capture-mending.rst>`_.
