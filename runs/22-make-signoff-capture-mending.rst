@@ -69,10 +69,9 @@ Sign-off
 --------
 
 The command started at 17:27 and ended at 21:10, so the whole ``make signoff`` took 5 hours 53 minutes. Excerpt of its
-log, with the pending reason left out::
+log, with the pending reason and the lock line left out::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     PASS  design       14 of 14 items passed, 1 s
     PASS  size         2 of 2 items passed, 34 s
