@@ -88,3 +88,8 @@ max = 8
 [[goal]]
 figure = "bench_max_bypass_latency_cycles"
 max = 5
+
+# Outline fixed at RTL freeze: the 5:1 strip that 52% starting utilization gives, die 360.13 x 73.98 um.
+[[goal]]
+figure = "die_area_um2"
+max = 26650
