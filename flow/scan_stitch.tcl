@@ -62,6 +62,8 @@ foreach iterm [[[$ring_switch findITerm Y] getNet] getITerms] {
 # between the trees at most once and only from the core tree into the ring tree. The ring tree is the shorter
 # one, so that link keeps its hold, while a link the other way would need the difference of the trees
 # and of the two delay lines in hold buffers.
+set group_core {{} {} {} {}}
+set group_ring {{} {} {} {}}
 for {set group 0} {$group < 4} {incr group} {
   set ring {}
   set core {}
@@ -73,6 +75,8 @@ for {set group 0} {$group < 4} {incr group} {
     }
   }
   lset groups $group [concat $core $ring]
+  lset group_core $group $core
+  lset group_ring $group $ring
   puts "scan group $group: [llength $ring] ring and [llength $core] core flip-flops"
 }
 
@@ -88,28 +92,71 @@ proc port_net {block name} {
   return $net
 }
 
-# Split each group into its four chains by count and stitch them from scan_in[c] to scan_out[c]
+# Find the flip-flop nearest a port, leaving out synchronizer first stages if asked
+proc nearest_flop {block members port {skip ""}} {
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set best -1
+  set best_distance 0.0
+  set index 0
+  foreach member $members {
+    lassign $member x y inst
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {($skip eq "" || ![string match $skip [$inst getName]]) && ($best < 0 || $distance < $best_distance)} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {$best < 0} { error "scan stitch: no flip-flop to put next to $port" }
+  return [list $best $best_distance]
+}
+
+# Split each group into its four chains by count and stitch them from scan_in[c] to scan_out[c].
+# Start and end every chain on its group's flip-flops nearest the two west-edge ports, because a chain's body
+# can lie most of the strip away (run 22 drove scan_out[10] from 377 um, 16 ps past the port budget). A group's
+# last chain ends on its ring register nearest the port, since the ring registers come last, and no chain ends
+# on a synchronizer's first stage, which the crossing check would see.
 set chain_links {}
 for {set group 0} {$group < 4} {incr group} {
-  set members [lindex $groups $group]
-  set count [llength $members]
+  set core [lindex $group_core $group]
+  set ring [lindex $group_ring $group]
+  set count [expr {[llength $core] + [llength $ring]}]
+
+  # Take out each chain's first and last flip-flops
+  set heads {}
+  set tails {}
   for {set part 0} {$part < 4} {incr part} {
     set chain [expr {4 * $group + $part}]
-    set links {}
-    foreach member [lrange $members [expr {$part * $count / 4}] [expr {($part + 1) * $count / 4 - 1}]] {
-      lappend links [lindex $member 2]
+    lassign [nearest_flop $block $core "scan_in\[$chain\]"] index distance
+    dict set heads $part [lindex $core $index 2]
+    set core [lreplace $core $index $index]
+    puts [format "chain %d: starts %.1f um from scan_in\[%d\] on %s" $chain $distance $chain [[dict get $heads $part] getName]]
+    if {$part < 3 || [llength $ring] == 0} {
+      lassign [nearest_flop $block $core "scan_out\[$chain\]" *first_stage*] index distance
+      dict set tails $part [lindex $core $index 2]
+      set core [lreplace $core $index $index]
+      set tail [dict get $tails $part]
+    } else {
+      lassign [nearest_flop $block $ring "scan_out\[$chain\]" *first_stage*] index distance
+      set tail [lindex $ring $index 2]
+      set ring [concat [lreplace $ring $index $index] [list [lindex $ring $index]]]
     }
+    puts [format "chain %d: ends %.1f um from scan_out\[%d\] on %s" $chain $distance $chain [$tail getName]]
+  }
 
-    # Keep a synchronizer's first stage off the chain's end, where the crossing check would see it
-    set last [expr {[llength $links] - 1}]
-    for {set index $last} {$index >= 0} {incr index -1} {
-      if {![string match *first_stage* [[lindex $links $index] getName]]} break
-    }
-    if {$index >= 0 && $index != $last} {
-      set swap [lindex $links $index]
-      lset links $index [lindex $links $last]
-      lset links $last $swap
-    }
+  # Fill the chains in slice order between their ends, to equal lengths
+  set body [lmap member [concat $core $ring] {lindex $member 2}]
+  set first 0
+  for {set part 0} {$part < 4} {incr part} {
+    set chain [expr {4 * $group + $part}]
+    set length [expr {($part + 1) * $count / 4 - $part * $count / 4}]
+    set inner [expr {$length - 1 - [dict exists $tails $part]}]
+    set links [concat [list [dict get $heads $part]] [lrange $body $first [expr {$first + $inner - 1}]]]
+    if {[dict exists $tails $part]} { lappend links [dict get $tails $part] }
+    incr first $inner
 
     set previous [port_net $block "scan_in\[$chain\]"]
     foreach flop $links {

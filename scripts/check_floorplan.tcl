@@ -277,8 +277,18 @@ proc clock_root {flop} {
   return "a loop of clock buffers"
 }
 
+# Measure from a cell's centre to a port pin's centre
+proc port_distance {block inst name} {
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set cell [$inst getBBox]
+  set pin [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set across [expr {abs([$cell xMin] + [$cell xMax] - [$pin xMin] - [$pin xMax]) / 2.0}]
+  set along [expr {abs([$cell yMin] + [$cell yMax] - [$pin yMin] - [$pin yMax]) / 2.0}]
+  return [expr {($across + $along) / $dbu}]
+}
+
 # Check chains once stitched: 16 chains, chain c in group c/4 and on that group's clock root, lengths within 1%,
-# slices of 12.5 um at most in group i mod 4
+# ends near their ports, slices of 12.5 um at most in group i mod 4
 set stitched 0
 foreach inst $scan {
   if {[[$inst findITerm SI] getNet] ne "NULL"} { incr stitched }
@@ -301,6 +311,11 @@ if {$stitched == 0} {
 
   # Trace each chain from its scan input through any repair buffers.
   # A flip-flop may lie up to 2 um past its slice edge, for legalization after stitching.
+  # Allow a chain's ends 75 um from their ports. A group's nearest ring register can lie 50 um away, and an
+  # end 377 um away missed the port budget in func by 16 ps (run 22).
+  set end_limit 75.0
+  set far_ends {}
+  set farthest 0.0
   set lengths {}
   set misplaced 0
   set off_root {}
@@ -324,6 +339,8 @@ if {$stitched == 0} {
           if {[dict exists $seen [$flop getName]]} continue
           dict set seen [$flop getName] 1
           incr length
+          if {$length == 1} { set first_flop $flop }
+          set last_flop $flop
           set box [$flop getBBox]
           set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
           set inside 0
@@ -343,6 +360,13 @@ if {$stitched == 0} {
       if {$next ne "NULL"} { set ended 0 }
       set net $next
     }
+    if {$length > 0} {
+      foreach {flop port} [list $first_flop "scan_in\[$chain\]" $last_flop "scan_out\[$chain\]"] {
+        set distance [port_distance $block $flop $port]
+        set farthest [expr {max($farthest, $distance)}]
+        if {$distance > $end_limit} { lappend far_ends [format "%s %.1f um from %s" [$flop getName] $distance $port] }
+      }
+    }
     result [expr {$length > 0 && $ended}] chain_end "chain $chain, $length flip-flops, ends on scan_out\[$chain\]: [expr {$ended ? {yes} : {no}}]"
     lappend lengths $length
   }
@@ -350,6 +374,8 @@ if {$stitched == 0} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   result [expr {[tcl::mathop::+ {*}$lengths] == [llength $scan]}] chain_cover "chains hold [tcl::mathop::+ {*}$lengths] of [llength $scan] scan flip-flops"
   result [expr {$longest > 0 && ($longest - $shortest) <= 0.01 * $longest}] chain_lengths "lengths $shortest to $longest"
+  result [expr {[llength $far_ends] == 0}] chain_ends [format "%d chain ends over %.0f um from their ports, farthest %.1f um %s" \
+    [llength $far_ends] $end_limit $farthest [lrange $far_ends 0 2]]
   result [expr {[llength $off_root] == 0}] chain_clocks "[llength $off_root] flip-flops off their group's clock root [lrange $off_root 0 2]"
   if {[llength $edges]} {
     result [expr {$misplaced == 0}] chain_groups "$misplaced flip-flops outside their group's slices"

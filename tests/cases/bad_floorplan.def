@@ -11,7 +11,7 @@ COMPONENTS 4 ;
 - bank_0.ram fakeregfile_64x64 + FIXED ( 10000 5000 ) N ;
 - flop DFFHQNx1_ASAP7_75t_R + PLACED ( 30000 20000 ) N ;
 - u_core_shift_roots.u_switch0.combine OR2x2_ASAP7_75t_R + PLACED ( 40000 20000 ) N ;
-- chain_flop SDFHx1_ASAP7_75t_R + PLACED ( 45000 20000 ) N ;
+- chain_flop SDFHx1_ASAP7_75t_R + PLACED ( 85000 20000 ) N ;
 END COMPONENTS
 PINS 4 ;
 - clk + NET clk + DIRECTION INPUT + USE SIGNAL + LAYER M5 ( -12 0 ) ( 12 192 ) + PLACED ( 50012 0 ) N ;
