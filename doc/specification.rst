@@ -271,7 +271,7 @@ Test
 Scan groups and chains
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Full scan uses 16 chains, ``scan_in[c]`` to ``scan_out[c]``. Chain c belongs to shift group c/4. The scan stage of the flow cuts the strip into slices at most 12.5 um wide along its length and puts slice i in group i mod 4, so that every bump's 50 um catchment holds flip-flops of all four groups. Within a group, flip-flops are split into its four chains by count and stitched by location, so that all 16 chain lengths lie within 1%. Every chain stays inside one group, and each group has its own clock root.
+Full scan uses 16 chains, ``scan_in[c]`` to ``scan_out[c]``. Chain c belongs to shift group c/4. The scan stage of the flow cuts the strip into slices at most 12.5 um wide along its length and puts slice i in group i mod 4, so that every bump's 50 um catchment holds flip-flops of all four groups. Within a group, flip-flops are split into its four chains by count and stitched by location, so that all 16 chain lengths lie within 1%. Each chain starts and ends on the flip-flops of its group nearest its two ports, so that the scan port paths stay short. Every chain stays inside one group, and each group has its own clock root.
 
 The ring registers sit in the slices of the west end like any others and shift in their slice's group. They are stitched last, at the end of their group's last chain (chain 4g+3), so that a chain crosses between the trees at most once, from the core tree into the ring tree (section Hazards between groups).
 

@@ -153,6 +153,7 @@ check-floorplan-bad:
 	grep -q '^FAIL pin_layers' $(LOGS)/check_floorplan_bad.log
 	grep -q '^FAIL scan_cells' $(LOGS)/check_floorplan_bad.log
 	grep -q '^FAIL chain_clocks' $(LOGS)/check_floorplan_bad.log
+	grep -q '^FAIL chain_ends' $(LOGS)/check_floorplan_bad.log
 	@echo "check-floorplan-bad: the check rejected the broken case as expected"
 
 clean-flow:

@@ -1,7 +1,7 @@
 Run 24: scan chains end next to their ports
 ===========================================
 
-Run 24 is ``make place NUM_CORES=2`` in a clone of 1c16d1c with the new chain order of 022fe31 in the scan
+Run 24 is ``make place NUM_CORES=2`` in a clone of 1c16d1c with the new chain order of 2f75850 in the scan
 stitch (only a comment of the stitch was reworded after the run). It started from run 22's global placement, so only the placement stage (clock-root blocks, stitch, port buffers
 and repair) ran again, in about 14 minutes on two threads. ``make check-floorplan`` and
 ``make check-floorplan-bad`` followed. The run stops at placement, and no clock tree, route or sign-off ran.

@@ -224,6 +224,15 @@ design area.
      - 0
      - 0
      - 14,734
+   * - 24
+     - b35bf6f (frozen), ``make place NUM_CORES=2`` at 2f75850 from run 22's global placement, chains end next to their ports
+     - placement
+     - -146.9 (placement)
+     - -116.1 (placement)
+     - +11.0 (ideal clocks)
+     - not routed
+     - not routed
+     - 14,738
 
 Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rst>`_,
 `run 03 <03-timing-driven-placement.rst>`_, `run 04 <04-slot-clock-gates.rst>`_,
@@ -236,4 +245,5 @@ Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rs
 `run 17 <17-one-clock-a-group-signoff.rst>`_,
 `run 18 <18-clock-layers-and-second-eco.rst>`_, `run 19 <19-split-slow-nets.rst>`_,
 `run 20 <20-clock-leaves-and-gated-branches.rst>`_, `run 21 <21-make-signoff-from-empty.rst>`_,
-`run 22 <22-make-signoff-capture-mending.rst>`_.
+`run 22 <22-make-signoff-capture-mending.rst>`_,
+`run 24 <24-scan-chain-ends.rst>`_.
