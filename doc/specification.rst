@@ -683,7 +683,7 @@ The assertions in the RTL are active in every run. The pools compare every headr
 Mutants
 ~~~~~~~
 
-Sign-off's mutant check, run on the RTL of commit b35bf6f with the reload case of the credits run, catches 27 of the 30 mutants drawn over all modules and 19 of the 20 drawn in control logic, against bars of 26 and 14. Four survivors remain, and no run can tell them apart at the ports:
+Sign-off's mutant check in run 22, on the RTL that commit b35bf6f last changed, catches 27 of the 30 mutants drawn over all modules and 19 of the 20 drawn in control logic, against bars of 26 and 14. Four survivors remain. None of them changes what a run that this specification allows can see at the ports, on the RTL and on the scan netlist alike:
 
 .. list-table::
    :header-rows: 1
@@ -694,10 +694,12 @@ Sign-off's mutant check, run on the RTL of commit b35bf6f with the reload case o
    * - The ROB pool's saturation of thread 3's shared room at a reload clamps values above 12 to 8, instead of values above 8
      - The saturated room is compared only with prefix counts of 8 or less, so a stored 9 to 12 gives the same answer as 8, and the next cycle overwrites it.
    * - The core tree's shift select is stuck at 1
-     - In the RTL every core register is on group 0, whose two branches carry the same clock, and the delay steps have no delay. It is a timing fault of the netlist, which the scan shift simulation and sign-off's timing cover.
+     - In the RTL every core register is on group 0, whose two branches carry the same clock, roots 1 to 3 have no loads, and the delay steps have no delay. It is a timing fault of the netlist, which the scan shift simulation and sign-off's timing cover.
    * - The clock-gate enable of staging slot 5 fires for counts above 1, instead of above 5
-     - The extra load rewrites the value that the slot already holds, or one that output slot 5 loads only when slot 5 is granted, and then both designs load it. No port changes.
+     - Staging feeds only the bypass register, because the bank write registers load from the input register. Output slot 5 loads from the bypass register only when slot 5 of a bypass group is granted, and staging slot 5 takes that group's micro-op in both designs. The extra loads of a group of two to five micro-ops therefore never reach a port, and only the gated clock's edges differ. The testbench cannot count them, because sign-off's bench rules keep it from reaching inside the design, and this specification requires only that staging be enabled by a valid input register, not each slot by the group's count.
    * - The write enable of bank 2's macro ignores ``scan_en``
-     - A stray write while shifting lands only in macro rows, and after the resets that follow a shift every row is written before it is read. The macro wrapper's assertion fires on it in ``+test=resets``, but sign-off's mutant check runs without assertions.
+     - In the RTL no register is in a chain, so a shift edge acts on every register like a functional edge with every clock gate open. A macro write at that edge is the write of a group accepted two edges earlier, to a free row and with that group's micro-op. The mutant keeps this write, which the design drops, and micro-ops already queued stay intact in both. No run may count on either outcome, because in the netlist a shift edge loads every flip-flop from its chain (interface specification, section Scan), so the testbench treats a shift like a core reset. The macro wrapper's assertion fires on the mutant in ``+test=resets``, but sign-off's mutant check runs without assertions.
+
+A trial run, kept out of the testbench because it cannot pass on the scan netlist, gave one ``scan_clk`` rise with ``scan_en`` high in test mode and kept the RTL's state through it. Thirty-two micro-ops queued before it came out intact in both designs, and a single micro-op whose bank 2 write fell on that edge was lost by the design and kept by the mutant.
 
 Run 13 left a fifth survivor in the same saturation, which clamps below -1 instead of below 0. Yosys holds the constant 0 as a one-bit signed value, so its inverted bit is -1, and the mutated pool stores a reloaded room of -1 as 15. The reload case of the credits run catches it.
