@@ -88,109 +88,9 @@ if {!$write_netlist} {
   exit [expr {$failures > 0}]
 }
 
-# Reach the nets behind buffers and inverters, with the number of inversions on the way
-proc fan_through {net parity} {
-  set found [list [list $net $parity]]
-  set seen [list [$net getId]]
-  for {set index 0} {$index < [llength $found]} {incr index} {
-    lassign [lindex $found $index] hop hop_parity
-    foreach iterm [$hop getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[[$iterm getInst] getMaster] getName]
-      if {![regexp {^(BUF|HB|INV)} $master]} continue
-      foreach output [[$iterm getInst] getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        if {[[$output getNet] getId] in $seen} continue
-        lappend seen [[$output getNet] getId]
-        lappend found [list [$output getNet] [expr {$hop_parity ^ [string match INV* $master]}]]
-      }
-    }
-  }
-  return $found
-}
-
 # Trace every chain from its scan input to its scan output
-set scan_flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} { lappend scan_flops $inst }
-}
-set on_chain {}
-set chains {}
-for {set chain 0} {$chain < 16} {incr chain} {
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
-  if {$net eq "NULL"} {
-    report_fault "chain $chain has no scan_in net"
-    dict set chains $chain [list -1 0 {}]
-    continue
-  }
-  set parity 0
-  set members {}
-  set state open
-  while {$state eq "open"} {
-    set next {}
-    set ends 0
-    foreach hop [fan_through $net $parity] {
-      lassign $hop hop_net hop_parity
-      foreach bterm [$hop_net getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$chain\]"} {
-          set ends 1
-          set end_parity $hop_parity
-        }
-      }
-      foreach iterm [$hop_net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-          lappend next [list [$iterm getInst] $hop_parity]
-        }
-      }
-    }
-    if {[llength $next] > 1} {
-      report_fault "chain $chain forks after [llength $members] flip-flops into [join [lmap hop $next {[[lindex $hop 0] getName]}] {, }]"
-      set state broken
-    } elseif {[llength $next] == 1} {
-      lassign [lindex $next 0] flop parity
-      if {[dict exists $on_chain [$flop getName]]} {
-        report_fault "chain $chain reaches [$flop getName] a second time"
-        set state broken
-        break
-      }
-      if {$ends} {
-        report_fault "scan_out\[$chain\] taps chain $chain before [$flop getName]"
-      }
-      dict set on_chain [$flop getName] $chain
-      lappend members $flop
-      set net [[$flop findITerm QN] getNet]
-      set parity [expr {$parity ^ 1}]
-      if {$net eq "NULL"} {
-        report_fault "chain $chain stops at [$flop getName], whose output is open"
-        set state broken
-      }
-    } elseif {$ends} {
-      set state closed
-      set parity $end_parity
-    } else {
-      report_fault "chain $chain stops after [llength $members] flip-flops without reaching scan_out\[$chain\]"
-      set state broken
-    }
-  }
-  dict set chains $chain [list [expr {$state eq "closed" ? [llength $members] : -1}] $parity $members]
-  if {$state eq "closed"} {
-    puts [format "scan-shift: chain %2d, group %d, %d flip-flops, %s" $chain [expr {$chain / 4}] [llength $members] \
-      [expr {$parity ? "inverting" : "not inverting"}]]
-  }
-}
-
-# Check that the chains hold every scan flip-flop, and hold their lengths within 1%
-set lengths [lmap chain [dict keys $chains] {lindex [dict get $chains $chain] 0}]
-if {[dict size $on_chain] != [llength $scan_flops]} {
-  report_fault "the chains hold [dict size $on_chain] of [llength $scan_flops] scan flip-flops"
-}
-set longest [tcl::mathfunc::max {*}$lengths]
-set shortest [tcl::mathfunc::min {*}$lengths]
-if {$shortest > 0 && ($longest - $shortest) > 0.01 * $longest} {
-  report_fault "chain lengths $shortest to $longest differ by more than 1%"
-}
-puts "scan-shift: traced [dict size $on_chain] of [llength $scan_flops] scan flip-flops, chain lengths $shortest to $longest"
+set prefix scan-shift
+source $::env(PROJECT_DIR)/scripts/scan_trace.tcl
 
 # Compare with the flow's chain listing: ports, group, length, inversion and the order of flip-flops
 if {$::env(SCAN_LISTING) ne ""} {
@@ -236,13 +136,123 @@ if {$::env(SCAN_LISTING) ne ""} {
   puts "scan-shift: $agreed of 16 chains agree with the listing in ports, group, length, inversion and order"
 }
 
-# Write the chains for the testbench
+# Compare with the test protocol: ports, group, length, inversion, and each cell's place and inversion.
+# A difference is counted apart from the netlist's own faults, so that the simulation still runs and shows
+# what the protocol's chains do on the tester.
+set protocol_faults 0
+if {$::env(SCAN_STIL) ne ""} {
+  source $::env(PROJECT_DIR)/scripts/stil_read.tcl
+  if {[catch {read_stil $::env(SCAN_STIL)} protocol]} {
+    puts "scan-shift: ERROR protocol $::env(SCAN_STIL): $protocol"
+    exit 2
+  }
+  set agreed 0
+  dict for {chain entry} [dict get $protocol chains] {
+    lassign [dict get $chains $chain] length parity members parities
+    set traced [lmap flop $members inversion $parities {list [string map {\\ ""} [$flop getName]] $inversion}]
+    set listed [dict get $entry cells]
+    set difference ""
+    if {[dict get $entry inversion] != $parity} {
+      set difference "inverts [dict get $entry inversion] in the protocol and $parity in the netlist"
+    }
+    for {set position 0} {$difference eq "" && $position < max([llength $traced], [llength $listed])} {incr position} {
+      if {[lindex $listed $position] ne [lindex $traced $position]} {
+        set difference "differs from the protocol at position [expr {$position + 1}]: protocol [lindex $listed $position], traced [lindex $traced $position]"
+      }
+    }
+    if {$difference eq ""} {
+      incr agreed
+    } else {
+      incr protocol_faults
+      puts "scan-shift: FAIL chain $chain $difference"
+    }
+  }
+  puts "scan-shift: $agreed of 16 chains agree with the protocol in length, inversion and every cell's place and inversion"
+}
+
+# Write the chains for the testbench, from the protocol where one is given
 set table [open $work/chains.txt w]
 dict for {chain entry} $chains {
   lassign $entry length parity members
+  if {$::env(SCAN_STIL) ne ""} {
+    set length [dict get $protocol chains $chain length]
+    set parity [dict get $protocol chains $chain inversion]
+  }
   puts $table "$chain [expr {$chain / 4}] $length $parity"
 }
 close $table
+# Write a monitor that reads every protocol cell's state, and each scan_out at the protocol's strobe, while the
+# testbench shifts. After the rise of vector k, cell p holds the bit shifted in at vector k - p + 1 with its
+# inversion. Bits shifted in during the first cycles, while the group switches settle, are not judged.
+if {$::env(SCAN_STIL) ne ""} {
+  set monitor [open $work/protocol_cells.v w]
+  set period_ns [expr {[dict get $protocol period] / 1000.0}]
+  puts $monitor "`timescale 1ns/1ps\nmodule raq_protocol_cells;"
+  puts $monitor "  parameter int GUARD = 8;\n  parameter int MAX_CYCLES = 4096;"
+  puts $monitor "  logic \[15:0\] sent \[0:MAX_CYCLES-1\];\n  int cycle = -1;\n  bit shifting = 1'b1;"
+  puts $monitor "  always @(negedge raq_scan_shift_tb.scan_en) shifting = 1'b0;"
+  puts $monitor "  always @(posedge raq_scan_shift_tb.scan_clk)"
+  puts $monitor "    if (shifting && raq_scan_shift_tb.test_mode === 1'b1 && cycle + 1 < MAX_CYCLES) sent\[++cycle\] = raq_scan_shift_tb.scan_in;"
+  dict for {chain entry} [dict get $protocol chains] {
+    set cells [dict get $entry cells]
+    set length [llength $cells]
+    set probes [lmap cell [lreverse $cells] {string cat "raq_scan_shift_tb.dut.\\" [lindex $cell 0] " .QN"}]
+    set inversions [join [lmap cell [lreverse $cells] {lindex $cell 1}] ""]
+    set strobe [expr {[dict get $entry strobe] / 1000.0}]
+    puts $monitor "\n  wire \[$length:1\] qn$chain = {[join $probes ",\n    "]};"
+    puts $monitor "  localparam bit \[$length:1\] invert$chain = $length'b$inversions;"
+    puts $monitor "  string name$chain \[1:$length\] = '{[join [lmap cell $cells {string cat \" [lindex $cell 0] \"}] ", "]};"
+    puts $monitor [string map [list @C $chain @L $length @S $strobe @P $period_ns @I [dict get $entry inversion]] {
+  initial begin : chain@C
+    int errors;
+    int checks;
+    int vector;
+    errors = 0;
+    checks = 0;
+    vector = 0;
+    #(@S);
+    while (shifting) begin
+      if (vector - 1 <= cycle) begin
+        for (int position = 1; position <= @L; position++) begin
+          if (vector - position >= GUARD) begin
+            checks++;
+            if (~qn@C[position] !== (sent[vector - position][@C] ^ invert@C[position])) begin
+              if (errors == 0)
+                $display("SCAN-SHIFT FAIL protocol chain @C: cell %0d (%s) holds %b at vector %0d, the protocol expects %b",
+                         position, name@C[position], ~qn@C[position], vector, sent[vector - position][@C] ^ invert@C[position]);
+              errors++;
+            end
+          end
+        end
+        if (vector - @L >= GUARD) begin
+          checks++;
+          if (raq_scan_shift_tb.scan_out[@C] !== (sent[vector - @L][@C] ^ 1'b@I)) begin
+            if (errors == 0)
+              $display("SCAN-SHIFT FAIL protocol chain @C: scan_out strobed at @S ns shows %b at vector %0d, the protocol expects %b",
+                       raq_scan_shift_tb.scan_out[@C], vector, sent[vector - @L][@C] ^ 1'b@I);
+            errors++;
+          end
+        end
+      end
+      vector++;
+      #(@P);
+    end
+    if (checks == 0) begin
+      $display("scan-shift: protocol chain @C misses: nothing was checked");
+      raq_scan_shift_tb.failures++;
+    end else if (errors > 0) begin
+      $display("scan-shift: protocol chain @C misses: %0d of %0d cell states and strobes wrong", errors, checks);
+      raq_scan_shift_tb.failures++;
+    end else begin
+      $display("scan-shift: protocol chain %2d holds its @L cells in order and strobes scan_out at @S ns, %0d checks", @C, checks);
+    end
+  end}]
+  }
+  puts $monitor "endmodule"
+  close $monitor
+  puts "scan-shift: wrote the protocol's cell monitor for [dict size [dict get $protocol chains]] chains"
+}
+
 set order [open $work/chain_order.txt w]
 dict for {chain entry} $chains {
   set position 0
@@ -334,4 +344,8 @@ puts "scan-shift: wrote $work/raq_shift.v with [dict size $masters] masters"
 if {$failures > 0} {
   puts "scan-shift: chain structure faults: $failures"
   exit 1
+}
+if {$protocol_faults > 0} {
+  puts "scan-shift: protocol faults: $protocol_faults"
+  exit 3
 }

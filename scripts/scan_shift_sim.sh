@@ -7,6 +7,7 @@ platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 database=""
 hook=""
 listing=""
+stil=""
 work=""
 full=0
 threads=${NUM_CORES:-4}
@@ -19,12 +20,13 @@ give_up() {
 }
 
 # Read the options
-usage="scripts/scan_shift_sim.sh --db ODB [--hook TCL] [--listing FILE] [--work DIR] [--full]"
+usage="scripts/scan_shift_sim.sh --db ODB [--hook TCL] [--listing FILE] [--stil FILE] [--work DIR] [--full]"
 while [ $# -gt 0 ]; do
   case "$1" in
     --db) [ $# -ge 2 ] || give_up "--db needs a database"; database=$(realpath -e "$2") || give_up "no database $2"; shift 2 ;;
     --hook) [ $# -ge 2 ] || give_up "--hook needs a file"; hook=$(realpath -e "$2") || give_up "no hook $2"; shift 2 ;;
     --listing) [ $# -ge 2 ] || give_up "--listing needs a file"; listing=$2; shift 2 ;;
+    --stil) [ $# -ge 2 ] || give_up "--stil needs a protocol"; stil=$2; shift 2 ;;
     --work) [ $# -ge 2 ] || give_up "--work needs a folder"; work=$2; shift 2 ;;
     --full) full=1; shift ;;
     *) give_up "unknown option $1, use $usage" ;;
@@ -33,7 +35,7 @@ done
 [ -n "$database" ] || give_up "no database given, use $usage"
 
 # Check the tools
-for tool in openroad yosys iverilog vvp timeout; do
+for tool in openroad yosys iverilog vvp timeout tclsh; do
   command -v "$tool" > /dev/null || give_up "$tool is not on PATH"
 done
 [ -d "$platform/lib/NLDM" ] || give_up "no ASAP7 platform at $platform"
@@ -50,6 +52,25 @@ case "$work/" in
   "$project"/*) give_up "work folder $work is inside the project" ;;
 esac
 rm -f "$work"/*.txt "$work"/*.v "$work"/*.log "$work"/*.vvp
+
+# Read the test protocol first, so that a broken one stops the run before the database is read.
+# The testbench raises scan_clk in the middle of each period, so the protocol must do the same.
+scan_period=$(python3 -c "import json; print(next(c['period_ns'] or c['target_ns'] for c in json.load(open('$project/design.json'))['clocks'] if c['port'] == 'scan_clk'))") \
+  || give_up "cannot read the scan_clk period from design.json"
+export SCAN_STIL=""
+if [ -n "$stil" ]; then
+  SCAN_STIL=$(realpath -e "$stil") || give_up "no protocol at $stil"
+  echo "scan-shift: reading the protocol $SCAN_STIL"
+  tclsh "$project/scripts/stil_read.tcl" "$SCAN_STIL" > "$work/protocol.log" 2>&1
+  status=$?
+  if [ "$status" -ne 0 ]; then
+    sed 's/^stil-read: ERROR /scan-shift: ERROR protocol /' "$work/protocol.log" | head -5
+    give_up "the protocol could not be read"
+  fi
+  sed "s/^stil-read:/scan-shift: protocol/" "$work/protocol.log"
+  expected=$(python3 -c "print(f'period {round($scan_period * 1000)} ps, scan_clk rises at {round($scan_period * 500)} ps')")
+  grep -q ": $expected\$" "$work/protocol.log" || give_up "the protocol's period or scan_clk rise differs from $expected"
+fi
 
 # Write the shift netlist and trace the chains at the slow corner, and take the delay line's fast figures
 export SCAN_WORK=$work SCAN_DB=$database SCAN_HOOK=$hook SCAN_FULL=$full PROJECT_DIR=$project
@@ -68,6 +89,13 @@ grep '^scan-shift:' "$work/netlist.log"
 if [ "$status" -eq 1 ] && grep -q '^scan-shift: FAIL' "$work/netlist.log"; then
   echo "SCAN-SHIFT FAIL chain structure"
   exit 1
+fi
+
+# Simulate a protocol that differs from the netlist too, to show what it does on the tester
+protocol_differs=0
+if [ "$status" -eq 3 ] && [ -n "$SCAN_STIL" ] && grep -q '^scan-shift: FAIL' "$work/netlist.log"; then
+  protocol_differs=1
+  status=0
 fi
 [ "$status" -eq 0 ] || { tail -20 "$work/netlist.log"; give_up "openroad exited with $status"; }
 [ -s "$work/raq_shift.v" ] && [ -s "$work/chains.txt" ] || give_up "the netlist step wrote no netlist"
@@ -177,11 +205,14 @@ fi
 
 # Compile the testbench with the netlist
 echo "scan-shift: compiling the shift netlist with iverilog"
-scan_period=$(python3 -c "import json; print(next(c['period_ns'] or c['target_ns'] for c in json.load(open('$project/design.json'))['clocks'] if c['port'] == 'scan_clk'))") \
-  || give_up "cannot read the scan_clk period from design.json"
+monitor=()
+if [ -n "$SCAN_STIL" ]; then
+  [ -s "$work/protocol_cells.v" ] || give_up "the netlist step wrote no protocol monitor"
+  monitor=(-s raq_protocol_cells "$work/protocol_cells.v")
+fi
 iverilog -g2012 -o "$work/scan_shift.vvp" -s raq_scan_shift_tb -Praq_scan_shift_tb.SCAN_PERIOD_NS="$scan_period" \
   "$project/tests/raq_scan_shift_tb.sv" "$work/raq_shift.v" "$work/cells.v" "$work/clock_gates.v" "$delay_models" \
-  $macro_model > "$work/compile.log" 2>&1 || { head -30 "$work/compile.log"; give_up "compilation failed"; }
+  $macro_model "${monitor[@]}" > "$work/compile.log" 2>&1 || { head -30 "$work/compile.log"; give_up "compilation failed"; }
 echo "scan-shift: compiled"
 
 # Simulate
@@ -193,7 +224,12 @@ status=${PIPESTATUS[0]}
 [ "$status" -eq 0 ] || give_up "vvp exited with $status"
 
 # Judge the verdict lines
-if grep -q '^SCAN-SHIFT FAIL' "$work/simulate.log"; then
+if [ -n "$SCAN_STIL" ]; then
+  judged=$(grep -c '^scan-shift: protocol chain *[0-9]* \(holds\|misses\)' "$work/simulate.log")
+  [ "$judged" -eq 16 ] || give_up "the protocol monitor judged $judged of 16 chains"
+fi
+if grep -q '^SCAN-SHIFT FAIL' "$work/simulate.log" || [ "$protocol_differs" -eq 1 ]; then
+  [ "$protocol_differs" -eq 0 ] || echo "SCAN-SHIFT FAIL the protocol differs from the netlist"
   exit 1
 fi
 grep -q '^SCAN-SHIFT PASS$' "$work/simulate.log" || give_up "the testbench printed no verdict"
