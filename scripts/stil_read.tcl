@@ -263,9 +263,11 @@ proc read_stil {path} {
     }
     set drive [lindex [dict get $waveforms "scan_in\[$chain\]" 01] end 0]
     set strobe [lindex [dict get $waveforms "scan_out\[$chain\]" LHX] end 0]
+    # Hold each to the shift constraints' 5 ns from the group's edge, against the edge of the period before
     lassign [dict get $edges $group] ss_early ss_late ff_early ff_late
-    set drive_window [list [expr {max(0, $ss_late - $rise, $ff_late - $rise)}] [expr {min($ss_early, $ff_early)}]]
-    set strobe_window [list [expr {max($ss_late, $ff_late)}] [expr {$rise + min($ss_early, $ff_early)}]]
+    set before [expr {$rise - $period}]
+    set drive_window [list [expr {max(0, $before + max($ss_late, $ff_late))}] [expr {$before + min($ss_early, $ff_early) + 5000}]]
+    set strobe_window [list [expr {$before + max($ss_late, $ff_late) + 5000}] [expr {$rise + min($ss_early, $ff_early)}]]
     foreach {kind time window} [list drive $drive $drive_window strobe $strobe $strobe_window] {
       if {$time < [lindex $window 0] || $time > [lindex $window 1]} {
         error "$where: $kind at $time ps lies outside group $group's window $window ps"

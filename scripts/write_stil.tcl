@@ -52,10 +52,11 @@ foreach corner {SS FF} {
 }
 
 # Place each group's scan_in change and scan_out strobe in the period, where scan_clk rises at its middle.
-# A group's inputs change after its latest edge of the period before and before its earliest edge in this
-# period, inside the shift constraints' window of 0 to 5 ns after the mean edge. Its outputs are strobed after
-# that latest edge plus the constraints' 5 ns and before its earliest edge in this period. The window is the
-# intersection of both corners, so one table serves either, and each event lies at its middle.
+# The shift constraints give the scan ports 5 ns from their group's mean edge. A group's inputs change after
+# its latest edge of the period before and at most 5 ns after its earliest one. Its outputs are strobed 5 ns
+# after that latest edge and before its earliest edge in this period. The window is the intersection of both
+# corners, so one table serves either, and each event lies at its middle.
+set budget 5000
 set timing {}
 for {set group 0} {$group < 4} {incr group} {
   set drive_low 0.0
@@ -64,9 +65,9 @@ for {set group 0} {$group < 4} {incr group} {
   set strobe_high $period
   foreach corner {SS FF} {
     lassign [dict get $edges $corner $group] earliest latest
-    set drive_low [expr {max($drive_low, $latest - $rise)}]
-    set drive_high [expr {min($drive_high, $earliest)}]
-    set strobe_low [expr {max($strobe_low, $latest)}]
+    set drive_low [expr {max($drive_low, $rise + $latest - $period)}]
+    set drive_high [expr {min($drive_high, $rise + $earliest - $period + $budget)}]
+    set strobe_low [expr {max($strobe_low, $rise + $latest - $period + $budget)}]
     set strobe_high [expr {min($strobe_high, $rise + $earliest)}]
   }
   set events {}
