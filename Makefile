@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/route.mk
 include flow/views.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # Lint the RTL
 lint:

@@ -504,7 +504,7 @@ In test, ``test_mode`` is high and stays high. Chains shift one position at each
      - all
      - Not valid while shifting
 
-A step is about 680 ps at FF and about 1,310 ps at SS. In capture all groups are clocked together at the ``scan_clk`` rise. The chain and shift-group definitions that the flow writes give each chain's group, root and flip-flops in order.
+A step, measured between the earliest flip-flop edges of adjacent groups, is about 660 ps at FF and about 1,270 ps at SS in run 22 (its shift-edge check, with the shift constraints' derates). In capture all groups are clocked together at the ``scan_clk`` rise. The chain and shift-group definitions that the flow writes give each chain's group, root and flip-flops in order.
 
 Every group's clock switch acts on the value of ``scan_en`` at the ``scan_clk`` rise that starts a period. In each period every group sees exactly one edge: its delayed shift edge if ``scan_en`` was high at that rise, and the capture edge at the rise itself if it was low. ``scan_en`` may therefore change at any time in the period outside its setup and hold window at the rise, and no edge is lost or added at a change:
 

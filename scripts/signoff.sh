@@ -39,6 +39,7 @@ fi
 make_final=(make NUM_CORES="$NUM_CORES" BUILD_DIR="$BUILD_DIR")
 (
 step views "${make_final[@]}" views
+step stil-check "${make_final[@]}" stil-check
 step check-floorplan "${make_final[@]}" check-floorplan
 step check-targets "${make_final[@]}" check-targets
 step four-state "${make_final[@]}" four-state
@@ -53,6 +54,7 @@ step hold-buffers-bad "${make_final[@]}" hold-buffers-bad
 step ir-shift-bad "${make_final[@]}" ir-shift-bad IR_SHIFT_ODB="$FINAL_ODB"
 step scan-shift-sim-bad "${make_final[@]}" scan-shift-sim-bad SCAN_SHIFT_ODB="$FINAL_ODB"
 step shift-edges-bad "${make_final[@]}" shift-edges-bad SHIFT_EDGES_ODB="$FINAL_ODB"
+step stil-check-bad "${make_final[@]}" stil-check-bad
 ) &
 own_checks=$!
 
