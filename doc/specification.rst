@@ -321,18 +321,18 @@ In ``capture`` the switches' delayed branches are cut where they enter the roots
 Floorplan
 ---------
 
-The outline is a 5:1 strip, 358.3 x 72.4 um in run 03 (section Outline), set by the core floorplan.
+The outline is a 5:1 strip (section Outline), frozen with the RTL at a core of 357.97 x 71.82 um and a die of 360.13 x 73.98 um.
 
 ::
 
-   north:                  ren_* pins, clk, rst_n (middle three slices)
+   north:                  ren_* pins, clk, scan_clk, rst_n (middle three slices)
    +----------------------------------------------------------------------------+
    | input regs, staging, bypass regs, write crossbar (M4 band, M6 over all)    |
    | [B0]>  [B1]>  [B2]>  [B3]>   arbiter, windows    <[B4]  <[B5]  <[B6]  <[B7] |
    | read crossbar, output regs (M4 band)      credit pools (centre, south)     |
    +----------------------------------------------------------------------------+
    south:                  dsp_* and crd_* pins (middle three slices)
-   west: ring_*, scan_*, test_mode        > and < mark each macro's pin edge
+   west: ring_*, scan_in, scan_out, scan_en, test_mode    > and < mark each macro's pin edge
 
 The strip is cut into nine slices of about 39.8 um. The eight outer slices each hold one bank, with its macro in a row across the middle of the strip, and the centre slice holds the arbiter, windows and pools and has no macro. Banks 0 to 3 are mirrored (``MY``) and banks 4 to 7 are not (``R0``), so that every macro's pin edge faces the centre. Each macro sits at the outer side of its slice, and its logic (write register, read path, class array) sits on its pin side. The ring stop sits at the west end.
 
