@@ -13,6 +13,7 @@ include flow/route.mk
 include flow/views.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/reports.mk
 
 # Lint the RTL
 lint:
