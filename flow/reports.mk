@@ -16,14 +16,14 @@ reports: timing-reports ir-reports
 		echo "Worst setup and hold slack in ps, total negative slack, failing endpoints, and the worst port budget path"; \
 		printf "%-8s %-6s %9s %10s %6s %9s %10s %6s %9s %-5s %s\n" mode corner setup "setup TNS" fails hold "hold TNS" fails port check "worst port"; \
 		for mode in $(REPORT_MODES); do for corner in $(REPORT_CORNERS); do \
-			cat $(REPORTS_DIR)/$$mode/$$corner/summary.txt; done; done; echo; \
+			cat $(REPORTS_DIR)/$$mode/$$corner/summary.txt || exit 1; done; done; echo; \
 		echo "Rising clock arrival at the register clock pins in ps (late, with derates), by clock, tree and group"; \
 		printf "%-8s %-6s %-10s %-5s %-5s %6s %10s %10s %10s %10s %10s\n" mode corner clock tree group pins "early min" "late min" "late mean" "late max" spread; \
 		for mode in $(REPORT_MODES); do for corner in $(REPORT_CORNERS); do \
-			cat $(REPORTS_DIR)/$$mode/$$corner/clocks_summary.txt; done; done; echo; \
+			cat $(REPORTS_DIR)/$$mode/$$corner/clocks_summary.txt || exit 1; done; done; echo; \
 		echo "Static IR drop at TT by mode"; \
 		for mode in func shift capture; do grep -E '^(VDD|VSS) bumps|^worst (VDD|VSS) node|ir_drop_V|^(shift |capture )?power ' $(REPORTS_DIR)/ir_$$mode.log \
-			| sed "s/^/$$mode: /"; done; } > $(REPORTS_DIR)/summary.txt
+			| sed "s/^/$$mode: /"; test $${PIPESTATUS[0]} -eq 0 || exit 1; done; } > $(REPORTS_DIR)/summary.txt
 	@test $$(grep -c '^\(func\|shift\|capture\): \(PASS \|FAIL \)\?ir_drop_V[DS][DS]' $(REPORTS_DIR)/summary.txt) -eq 6
 	@cat $(REPORTS_DIR)/summary.txt
 
