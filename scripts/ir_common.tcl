@@ -177,7 +177,7 @@ proc worst_node {csv rail supply} {
     if {[llength $fields] != 6} { fail "unreadable line in $csv: $line" }
     lassign $fields inst terminal layer x y volts
     set drop [expr {$rail eq "VSS" ? $volts : $supply - $volts}]
-    if {$worst eq "" || $drop > [lindex $worst 0]} { set worst [list $drop $inst $layer $x $y] }
+    if {$worst eq "" || $drop > [lindex $worst 0]} { set worst [list $drop [string map {\\ {}} $inst] $layer $x $y] }
     incr nodes
   }
   close $file

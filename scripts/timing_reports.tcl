@@ -198,22 +198,36 @@ foreach tree {core ring} {
   }
 }
 
+# Find the earliest or latest rising arrival at a pin among its clock paths, in ps. In capture, the root
+# switches' latches are not held, so their outputs also bring data arrivals into the trees, half a period late.
+proc clock_arrival {pin side} {
+  set worst ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![string match "*(clock prop)*" [$path tag]]} continue
+    set arrival [expr {[$path arrival] * 1e12}]
+    if {$worst eq "" || ($side eq "max" ? $arrival > $worst : $arrival < $worst)} { set worst $arrival }
+  }
+  $paths finish
+  return $worst
+}
+
 # Rising clock arrival at every register clock pin, by clock, tree and group
 set arrivals {}
 set unclocked 0
 foreach pin [sta::all_registers -clock_pins] {
   set name [string map {\\ {}} [get_name [$pin instance]]]
   set place [expr {[dict exists $member $name] ? [dict get $member $name] : {other -}}]
-  set vertex [lindex [$pin vertices] 0]
-  set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
-  set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  set early [clock_arrival $pin min]
+  set late [clock_arrival $pin max]
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-  if {$early eq "NULL" || $late eq "NULL" || ![llength $clocks]} {
+  if {$early eq "" || $late eq "" || ![llength $clocks]} {
     incr unclocked
     continue
   }
   foreach clock $clocks {
-    dict lappend arrivals [list $clock {*}$place] [list [expr {[$early arrival] * 1e12}] [expr {[$late arrival] * 1e12}]]
+    dict lappend arrivals [list $clock {*}$place] [list $early $late]
   }
 }
 if {![dict size $arrivals]} { give_up "no register clock pin has a clock arrival" }
@@ -237,7 +251,13 @@ foreach key [lsort [dict keys $arrivals]] {
   lappend clock_rows "$mode $corner $row"
 }
 close $handle
-section $file "latency and skew by clock (OpenSTA)" { report_clock_latency -include_internal_latency -digits 1 }
+# OpenSTA counts a generated clock's network latency from its master's source and adds the source latency on
+# top, so for the shift group clocks only the table above gives the arrival
+set title "latency and skew by clock (OpenSTA)"
+if {[llength [get_clocks -quiet shift_clk*]]} {
+  append title ", whose source plus network latency counts the group clocks' source latency twice"
+}
+section $file $title { report_clock_latency -include_internal_latency -digits 1 }
 section $file "setup skew (OpenSTA)" { report_clock_skew -setup -include_internal_latency -digits 1 }
 section $file "hold skew (OpenSTA)" { report_clock_skew -hold -include_internal_latency -digits 1 }
 
