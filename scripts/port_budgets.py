@@ -27,10 +27,10 @@ def main():
             continue
         names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
         modes = entry.get("modes", ["func", "shift", "capture"])
-        # Keep only the larger bound of each pair, which is the -max delay the SDC must reach
+        # Write each pair of bounds in ps: the -min delay is at most the first, the -max at least the second
         limits = []
         for key in ("input_ns", "output_ns"):
-            limits.append(str(entry[key][1] * 1000.0) if key in entry else "-")
+            limits.append("{%s %s}" % tuple(bound * 1000.0 for bound in entry[key]) if key in entry else "-")
         for mode in modes:
             lines.append("{%s} {%s} %s %s" % (mode, " ".join(names), *limits))
     if not lines:

@@ -126,8 +126,8 @@ set port_rows {}
 foreach budget $budgets {
   lassign $budget budget_mode patterns input_ps output_ps
   if {$budget_mode ne $mode} continue
-  foreach {direction limit side_option} [list input $input_ps -from output $output_ps -to] {
-    if {$limit eq "-"} continue
+  foreach {direction bounds side_option} [list input $input_ps -from output $output_ps -to] {
+    if {$bounds eq "-"} continue
     set ports {}
     foreach port [get_ports -quiet $patterns] {
       if {[get_property $port direction] ne $direction} continue
@@ -135,7 +135,7 @@ foreach budget $budgets {
       lappend ports $port
     }
     if {![llength $ports]} { give_up "budget entry {$patterns} names no $direction port in $mode" }
-    foreach {side delay} {setup max hold min} {
+    foreach {side delay limit} [list setup max [lindex $bounds 1] hold min [lindex $bounds 0]] {
       set title "$direction $patterns, $side, budget $limit ps"
       set paths [find_timing_paths $side_option $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
       if {![llength $paths]} {
@@ -152,13 +152,15 @@ foreach budget $budgets {
       if {![regexp -line "^\\s*(-?\[0-9.\]+)\\s+-?\[0-9.\]+\\s.*$direction external delay" $::captured -> external]} {
         give_up "no $direction external delay on the worst path of $title"
       }
-      lappend port_rows [list $direction $patterns $side $limit [expr {abs($external)}] $slack $port]
+      lappend port_rows [list $direction $patterns $side $limit [expr {$direction eq "output" ? 0.0 - $external : $external}] $slack $port]
     }
   }
 }
 if {![llength $port_rows]} { give_up "no port budget of the configuration applies to $mode" }
 set handle [open $file a]
 puts $handle "== budgets\n"
+puts $handle "A setup row gives the budget that the -max external delay must reach, a hold row the bound that the -min"
+puts $handle "external delay must stay under. The external delay and the slack are those of the entry's worst path.\n"
 puts $handle [format "%-6s %-30s %-5s %10s %12s %10s  %s" side ports check "budget ps" "external ps" "slack ps" "worst port"]
 foreach row $port_rows {
   lassign $row direction patterns side limit external slack port
