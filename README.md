@@ -111,7 +111,7 @@ Icarus Verilog, and for `make model` Debian's `rumur`.
 | `make four-state`, `make check-targets`, `make check-floorplan` | The four-state reset simulation, the utilization and SLVT check, and the floorplan and scan check |
 | `make hold-buffers`, `make ir-shift`, `make ir-capture`, `make scan-shift-sim`, `make shift-edges` | The hold-buffer area, the static IR drop at full shift activity and with every flip-flop toggling in one capture cycle, the scan shift simulation through every chain, and the shift-edge spacing at SS and FF; each has a `-bad` target that must fail |
 | `make stil`, `make stil-check` | Writes the scan test protocol (STIL) under `build/raq/handoff` from the routed chains and each group's edges at SS and FF, and shifts the final netlist through the protocol's chains; `make stil-check-bad` must fail on three broken protocols |
-| `make reports` | The hand-off reports of each mode under `build/raq/reports/modes` from the final database and the views' SPEF: setup and hold slack, worst paths, port budgets and clock arrival by tree and group at SS, TT and FF (`make timing-reports`, one session a mode and corner, about 2 minutes each on 2 threads), and the static IR drop of each mode (`make ir-reports`, the functional one read from sign-off's own analysis in `build/signoff/raq`), gathered in `summary.txt` |
+| `make reports` | The hand-off reports of each mode under `build/raq/reports/modes` from the final database and the views' SPEF: setup and hold slack, worst paths, port budgets and clock arrival by tree and group at SS, TT and FF (`make timing-reports`, one session a mode and corner, 2 to 8 minutes each on 2 threads and about 40 in all), and the static IR drop of each mode (`make ir-reports`, the functional one read from sign-off's own analysis in `build/signoff/raq`), gathered in `summary.txt` |
 | `make bump-sources` | Writes sign-off's IR feed points from the grid's M9 straps (`signoff/raq.bumps.toml`, generated) |
 
 Make `build/` a link to a folder under `/var/cache` before you run the flow. A stage is redone when the
