@@ -45,6 +45,7 @@ step check-targets "${make_final[@]}" check-targets
 step four-state "${make_final[@]}" four-state
 step hold-buffers "${make_final[@]}" hold-buffers HOLD_ODB="$FINAL_ODB"
 step ir-shift "${make_final[@]}" ir-shift IR_SHIFT_ODB="$FINAL_ODB"
+step ir-capture "${make_final[@]}" ir-capture IR_CAPTURE_ODB="$FINAL_ODB"
 step scan-shift-sim "${make_final[@]}" scan-shift-sim SCAN_SHIFT_ODB="$FINAL_ODB"
 step shift-edges "${make_final[@]}" shift-edges SHIFT_EDGES_ODB="$FINAL_ODB"
 step check-floorplan-bad "${make_final[@]}" check-floorplan-bad
@@ -52,6 +53,7 @@ step check-targets-bad "${make_final[@]}" check-targets-bad
 step four-state-bad "${make_final[@]}" four-state-bad
 step hold-buffers-bad "${make_final[@]}" hold-buffers-bad
 step ir-shift-bad "${make_final[@]}" ir-shift-bad IR_SHIFT_ODB="$FINAL_ODB"
+step ir-capture-bad "${make_final[@]}" ir-capture-bad IR_CAPTURE_ODB="$FINAL_ODB"
 step scan-shift-sim-bad "${make_final[@]}" scan-shift-sim-bad SCAN_SHIFT_ODB="$FINAL_ODB"
 step shift-edges-bad "${make_final[@]}" shift-edges-bad SHIFT_EDGES_ODB="$FINAL_ODB"
 step stil-check-bad "${make_final[@]}" stil-check-bad
@@ -61,6 +63,9 @@ own_checks=$!
 # Run the sign-off command on the final layout, and write its figures to runs/signoff.csv
 step signoff-command signoff run "$CONFIG" -j "$NUM_CORES" --record
 wait $own_checks
+
+# Write the reports of each mode, whose functional IR figures come from the sign-off command's analysis
+step reports "${make_final[@]}" reports
 
 # Summarize
 passed=$(grep -c '^PASS ' "$RESULTS")
