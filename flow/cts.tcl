@@ -31,6 +31,148 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the tree"
 
+# Bound every clock leaf to 40 um of sinks
+# A leaf is a BUFx12 at its sinks' centre. On the estimate, a sink's clock slew is the driver's output slew
+# plus ln 9 times the Elmore delay of the wire to it. At TT the BUFx12 gives 6.5 ps + 0.69 ps/fF of load, and
+# the clock wire has 19.3 ohm and 0.172 fF a micron, with 0.49 fF a clock pin. The estimated tree does not
+# start at the driver: on run 22's slowest leaf the path to its far sinks was 1.25 times their span. A leaf
+# of N sinks over D um, with 2D um of wire, then reads
+#   6.5 + 0.69 (0.344 D + 0.49 N) + 0.053 D (0.1075 D + 0.245 N) ps,
+# which is 25.1 + 0.86 N ps at 40 um: 35 ps for 12 sinks and 41 ps for 18. Routed, run 22's slowest pin read
+# 9% above its estimate, which leaves the worst leaf near 45 ps against the 60 ps limit. At 50 um and 18
+# sinks the estimate is already 53 ps.
+set leaf_span 40.0
+set leaf_sinks 12
+set leaf_room 18
+
+# Split a list of {x y iterm} loads until each part spans at most span um in x plus y. Each cut falls at the
+# widest gap along the longer side within the middle half of the loads, so that separate runs of registers
+# part first and a uniform spread halves.
+proc span_clusters {loads span} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 1 || $width + $height <= $span * $dbu} { return [list $loads] }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $loads]
+  set count [llength $sorted]
+  set first [expr {$count < 4 ? 1 : $count / 4}]
+  set last [expr {$count < 4 ? $count - 1 : $count - $count / 4}]
+  set cut $first
+  set widest -1
+  for {set i $first} {$i <= $last && $i < $count} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [span_clusters [lrange $sorted 0 [expr {$cut - 1}]] $span] \
+    [span_clusters [lrange $sorted $cut end] $span]]
+}
+
+# Clone each clock gate whose registers spread further than a leaf, one gate to a cluster of them
+# The scan stage gives every gate one copy a shift group, and a group's registers lie in slices 50 um apart,
+# so a copy's registers spread along the strip (bank 2's write gate had 12 registers from x = 37.7 to
+# 144.1 um, and one leaf read 111.9 ps at sign-off). Each clone shares the gate's enables and clock and sits
+# at its cluster's centre. The original keeps the cluster nearest to it.
+set gate_clones 0
+set split_gates 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y $iterm]
+  }
+  if {[llength $loads] < 2} continue
+  set clusters [span_clusters $loads $leaf_span]
+  if {[llength $clusters] == 1} continue
+  incr split_gates
+  lassign [$gate getLocation] gate_x gate_y
+  set nearest 0
+  set nearest_distance ""
+  set centres {}
+  foreach cluster $clusters {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $cluster {lindex $load 0}]] / double([llength $cluster]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $cluster {lindex $load 1}]] / double([llength $cluster]))}]
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$nearest_distance eq "" || $distance < $nearest_distance} {
+      set nearest [llength $centres]
+      set nearest_distance $distance
+    }
+    lappend centres [list $x $y]
+  }
+  set part 0
+  foreach cluster $clusters centre $centres {
+    if {$part == $nearest} {
+      incr part
+      continue
+    }
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_part$part"]
+    foreach pin {CLK ENA SE} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net ne "NULL"} { [$clone findITerm $pin] connect $net }
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_part$part"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach load $cluster {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation {*}$centre
+    $clone setPlacementStatus PLACED
+    incr part
+    incr gate_clones
+  }
+}
+puts "cts: $split_gates clock gates spread over $leaf_span um split by location, $gate_clones clones"
+
+# Give each clock gate that fits one leaf a single BUFx12 at its registers' centre
+# The builder makes a root buffer and two leaf buffers of a net this small, and three BUFx12 a gate put 307
+# of them into the 40 by 20 um south of bank 4's macro east of cut 5, where run 20's ECO route failed.
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set single_leaves {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set loads [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] < 2 || [llength $loads] > $leaf_room} continue
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > $leaf_span * [$block getDbUnitsPerMicron]} continue
+  set name cts_gate_leaf[llength $single_leaves]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $leaf_master $name]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $buffer setPlacementStatus PLACED
+  lappend single_leaves [$gated getName]
+}
+detailed_placement
+puts "cts: [llength $single_leaves] clock gates driven through one leaf buffer"
+
 # Build the trees from BUFx12 alone. Non-default rules stay off, because repair_timing on a tree
 # that carries them can stop with ODB-0445.
 # Build trees below the eight group roots and the slot clock gates only. Left to itself, the builder buffers
@@ -40,13 +182,15 @@ set tree_nets {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
+  if {[$net getName] in $single_leaves} continue
   if {[string match {*group_clock*} [$net getName]] || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
     lappend tree_nets [$net getName]
   }
 }
 puts "cts: trees on [llength $tree_nets] nets"
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size $leaf_sinks -sink_clustering_max_diameter $leaf_span \
+  -repair_clock_nets -apply_ndr none
 
 # Join the clock pin of every clock gate that the tree builder cloned. Built with -clk_nets, it left a clone's
 # clock pin open, and the ten registers of bank 3's write gate that it took had no clock (run 09).
@@ -96,6 +240,58 @@ proc tree_leaves {root} {
   return $leaves
 }
 
+# Move each register that lies more than half a leaf span from its leaf buffer to the nearest leaf buffer of
+# the same group tree that has room. The builder's last cluster of each tree collects the sinks left over,
+# however far apart: with its cluster settings, run 26's first tree had leaves of 20 registers over 150 um.
+# Leaves of one tree sit at the same depth, so a moved register keeps its group and about its arrival.
+set moved_sinks 0
+set stranded_sinks 0
+set dbu [$block getDbUnitsPerMicron]
+set radius [expr {$leaf_span / 2.0 * $dbu}]
+foreach tree {core ring} {
+  for {set group 0} {$group < 4} {incr group} {
+    set switch [$block findInst u_${tree}_shift_roots.u_switch$group.combine]
+    set leaves [tree_leaves [[$switch findITerm Y] getNet]]
+    set loads {}
+    foreach leaf $leaves {
+      lassign $leaf net
+      set count 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { incr count }
+      }
+      dict set loads [$net getName] $count
+    }
+    foreach leaf $leaves {
+      lassign $leaf net x y
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        if {abs($sink_x - $x) + abs($sink_y - $y) <= $radius} continue
+        set best ""
+        foreach other $leaves {
+          lassign $other other_net other_x other_y
+          set distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+          if {$distance > $radius || [dict get $loads [$other_net getName]] >= $leaf_room} continue
+          if {$best eq "" || $distance < $best_distance} {
+            set best $other_net
+            set best_distance $distance
+          }
+        }
+        if {$best eq ""} {
+          incr stranded_sinks
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        dict incr loads [$net getName] -1
+        dict incr loads [$best getName]
+        incr moved_sinks
+      }
+    }
+  }
+}
+puts "cts: $moved_sinks registers moved to a leaf within [expr {$leaf_span / 2}] um, $stranded_sinks left with no leaf in reach"
+
 # Hang each macro clock pin on the nearest leaf of the register tree, one pin to a leaf
 set used {}
 set leaves_of {}
@@ -133,8 +329,13 @@ estimate_parasitics -placement
 # Note that this moves each group's shift edge by the same amount, which only evens out the delay line's steps.
 set_propagated_clock [all_clocks]
 
-# Collect the register and macro clock pins below a group root, through buffers and clock gates
-proc group_sinks {root} {
+# Collect the register and macro clock pins below a clock net, through buffers, and through clock gates
+# too unless a list of gates is asked for, which then names the gates met next below the net
+proc clock_sinks {root {gates_name ""}} {
+  if {$gates_name ne ""} {
+    upvar 1 $gates_name gates
+    set gates {}
+  }
   set sinks {}
   set nets [list $root]
   while {[llength $nets]} {
@@ -144,7 +345,9 @@ proc group_sinks {root} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+      if {$gates_name ne "" && [string match ICG* $master]} {
+        lappend gates $inst
+      } elseif {[regexp {^(BUF|INV|HB|ICG)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
         }
@@ -206,6 +409,80 @@ proc insert_root_buffer {switch master name} {
   $buffer setPlacementStatus PLACED
 }
 
+# Put one clock buffer in front of a clock gate, at the gate
+proc insert_gate_buffer {gate master name} {
+  set block [ord::get_db_block]
+  set clock [$gate findITerm CLK]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect [$clock getNet]
+  $clock disconnect
+  $clock connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+# Delay the gated branches of the core trees to the group's ungated registers
+# Given the nets, the builder does not balance a gate's tree against the rest. On run 22's routed block the
+# output slot registers were clocked up to 69.4 ps ahead of the port registers' mean at SS, against the
+# specification's port skew limit of 5% of the period. Buffers go in front of each gate's clock pin, at the
+# gate: one in the first pass, which also takes the gate off the leaf's wire, then as many as a nominal step
+# of 18 ps calls for, then as many as the second pass's measured step calls for.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_buffers 0
+set delay_step 18.0
+for {set group 0} {$group < 4} {incr group} {
+  set switch [$block findInst u_core_shift_roots.u_switch$group.combine]
+  set registers [clock_sinks [[$switch findITerm Y] getNet] gates]
+  if {![llength $registers] || ![llength $gates]} { error "cts: core group $group has no ungated registers or no clock gates" }
+  set gate_sinks {}
+  foreach gate $gates {
+    set pins [clock_sinks [[$gate findITerm GCLK] getNet]]
+    if {[llength $pins]} { dict set gate_sinks $gate $pins }
+  }
+  set added [dict map {gate pins} $gate_sinks { expr 0 }]
+  set last {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set target [mean_arrival $registers arrival_max_rise]
+    set inserted 0
+    set behind {}
+    dict for {gate pins} $gate_sinks {
+      set mean [mean_arrival $pins arrival_max_rise]
+      lappend behind [expr {$target - $mean}]
+      set step $delay_step
+      if {$pass == 3} {
+        lassign [dict get $last $gate] previous count
+        if {$count > 0} { set step [expr {min(30.0, max(10.0, ($mean - $previous) / $count))}] }
+      }
+      if {$pass == 1} {
+        set count [expr {$target - $mean > 10.0 ? 1 : 0}]
+      } else {
+        set count [expr {max(0, int(round(($target - $mean) / $step)))}]
+      }
+      dict set last $gate [list $mean $count]
+      for {set buffer 0} {$buffer < $count} {incr buffer} {
+        insert_gate_buffer $gate $delay_master cts_gate_delay$delay_buffers
+        incr delay_buffers
+        incr inserted
+        dict incr added $gate
+      }
+    }
+    puts [format "cts: core group %d gate pass %d, ungated mean %.1f ps at ss, gated means %.1f to %.1f ps behind, %d buffers added" \
+      $group $pass $target [tcl::mathfunc::min {*}$behind] [tcl::mathfunc::max {*}$behind] $inserted]
+    if {$inserted == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  set target [mean_arrival $registers arrival_max_rise]
+  set behind [lmap pins [dict values $gate_sinks] { expr {$target - [mean_arrival $pins arrival_max_rise]} }]
+  puts [format "cts: core group %d, %d gates with %d buffers, gated means %.1f to %.1f ps behind the ungated %.1f ps at ss" \
+    $group [dict size $gate_sinks] [tcl::mathop::+ {*}[dict values $added]] [tcl::mathfunc::min {*}$behind] \
+    [tcl::mathfunc::max {*}$behind] $target]
+}
+puts "cts: $delay_buffers buffers in front of clock gates"
+
 set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set group_sinks {}
 set target 0.0
@@ -213,7 +490,7 @@ foreach tree {core ring} {
   set sinks {}
   for {set group 0} {$group < 4} {incr group} {
     set switch [$block findInst u_${tree}_shift_roots.u_switch$group.combine]
-    set pins [group_sinks [[$switch findITerm Y] getNet]]
+    set pins [clock_sinks [[$switch findITerm Y] getNet]]
     if {![llength $pins]} { error "cts: no registers below the $tree group $group root" }
     dict set sinks $group $pins
     set target [expr {max($target, [group_insertion $tree $group $pins])}]
@@ -320,6 +597,20 @@ report_worst_slack -min -digits 1
 
 # Repair setup at both corners for a bounded number of moves. Past that the repair takes about 3 s a move
 # and leaves the worst slack in the credit loop where it is, which needs a netlist or placement fix instead.
+# Keep the repair off the built trees. In a trial of run 26 the setup repair swapped the top of core group
+# 2's gate tree to SLVT, which clocked every gate of that group about 50 ps early.
+set tree_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clkbuf|clkload|cts_|core_group_balance|ring_group_balance|port_buffer_(clk|ring_clk|scan_clk))} [$inst getName]]
+      || [string match ICG* [[$inst getMaster] getName]] || [regexp {^u_(core|ring)_(clock_mux|shift_roots)\.} [$inst getName]]} {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend tree_cells $inst
+    }
+  }
+}
+puts "cts: [llength $tree_cells] clock tree cells kept from the repair"
+
 puts "cts: repairing setup"
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_pin_swap -repair_tns 0 \
   -max_iterations 20 -verbose
@@ -337,6 +628,9 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -verbose
 set_case_analysis 0 [get_ports scan_en]
+
+# Free the tree cells again for later stages
+foreach inst $tree_cells { $inst setDoNotTouch 0 }
 
 # Legalize the repair
 detailed_placement
