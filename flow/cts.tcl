@@ -40,7 +40,7 @@ puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the t
 #   6.5 + 0.69 (0.344 D + 0.49 N) + 0.053 D (0.1075 D + 0.245 N) ps,
 # which is 25.1 + 0.86 N ps at 40 um: 35 ps for 12 sinks and 41 ps for 18. Routed, run 22's slowest pin read
 # 9% above its estimate, which leaves the worst leaf near 45 ps against the 60 ps limit. At 50 um and 18
-# sinks the estimate is already 53 ps.
+# sinks it would be about 55 ps routed.
 set leaf_span 40.0
 set leaf_sinks 12
 set leaf_room 18
@@ -136,8 +136,8 @@ foreach gate [$block getInsts] {
 puts "cts: $split_gates clock gates spread over $leaf_span um split by location, $gate_clones clones"
 
 # Give each clock gate that fits one leaf a single BUFx12 at its registers' centre
-# The builder makes a root buffer and two leaf buffers of a net this small, and three BUFx12 a gate put 307
-# of them into the 40 by 20 um south of bank 4's macro east of cut 5, where run 20's ECO route failed.
+# The builder makes a root buffer and two leaf buffers of a net this small. In run 26's first trial the 40 by
+# 20 um south of bank 4's macro and east of cut 5, where run 20's ECO route failed, then held 307 BUFx12.
 set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set single_leaves {}
 foreach gate [$block getInsts] {
@@ -595,8 +595,6 @@ puts "cts: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup at both corners for a bounded number of moves. Past that the repair takes about 3 s a move
-# and leaves the worst slack in the credit loop where it is, which needs a netlist or placement fix instead.
 # Keep the repair off the built trees. In a trial of run 26 the setup repair swapped the top of core group
 # 2's gate tree to SLVT, which clocked every gate of that group about 50 ps early.
 set tree_cells {}
@@ -611,6 +609,8 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $tree_cells] clock tree cells kept from the repair"
 
+# Repair setup at both corners for a bounded number of moves. Past that the repair takes about 3 s a move
+# and leaves the worst slack in the credit loop where it is, which needs a netlist or placement fix instead.
 puts "cts: repairing setup"
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_pin_swap -repair_tns 0 \
   -max_iterations 20 -verbose
