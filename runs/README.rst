@@ -233,6 +233,15 @@ design area.
      - not routed
      - not routed
      - 14,738
+   * - 26
+     - b35bf6f (frozen), ``make cts`` and ``make groute`` at 652ad47 from run 22's placement, 4 threads
+     - global route (detailed route not finished at the record)
+     - -210.2 (tree stage)
+     - -218.2
+     - +0.1 (SS, tree stage)
+     - 0
+     - not routed
+     - 14,734
 
 Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rst>`_,
 `run 03 <03-timing-driven-placement.rst>`_, `run 04 <04-slot-clock-gates.rst>`_,
@@ -246,4 +255,5 @@ Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rs
 `run 18 <18-clock-layers-and-second-eco.rst>`_, `run 19 <19-split-slow-nets.rst>`_,
 `run 20 <20-clock-leaves-and-gated-branches.rst>`_, `run 21 <21-make-signoff-from-empty.rst>`_,
 `run 22 <22-make-signoff-capture-mending.rst>`_,
-`run 24 <24-scan-chain-ends.rst>`_.
+`run 24 <24-scan-chain-ends.rst>`_,
+`run 26 <26-clock-slew-and-port-skew.rst>`_.
