@@ -27,18 +27,24 @@ module raq_credit_pool
   localparam logic [COUNT_BITS-1:0] SIZE = pool_size(POOL);
 
   typedef logic signed [ROOM_BITS-1:0] room_t;
-  typedef logic signed [5:0]           near_t;
+  typedef logic signed [6:0]           near_t;
 
   // Return port register, per-thread counts
   logic [THREADS-1:0][3:0]      ret_raw;
 
-  // Headroom registers
-  room_t [THREADS-1:0]          cap_room;
+  // Counts and full-width headroom, one grant behind
   room_t [THREADS-1:0]          shared_room;
   room_t [THREADS-1:0]          gap;
-  logic [THREADS-1:0][COUNT_BITS-1:0] unmet_start;
   logic                         restart;
   logic                         reload;
+
+  // Grant waiting to be applied to the full-width registers
+  logic                         pend_valid;
+  logic [1:0]                   pend_tid;
+  logic [3:0]                   pend_need;
+  logic [3:0]                   pend_spill;
+  logic [THREADS-1:0][3:0]      pend_own;
+  logic [THREADS-1:0][3:0]      pend_loss;
 
   // Return terms, independent of this cycle's grant
   logic [THREADS-1:0][3:0]      held_sat;
@@ -49,58 +55,42 @@ module raq_credit_pool
   logic [THREADS-1:0][3:0]      unmet_after;
   logic [THREADS-1:0][3:0]      delta;
   logic [3:0]                   ret_total;
-  room_t [THREADS-1:0]          cap_base;
-  room_t [THREADS-1:0]          shared_base;
   near_t [THREADS-1:0]          cap_near;
   near_t [THREADS-1:0]          shared_near;
-  room_t [THREADS-1:0]          gap_base;
-  logic [THREADS-1:0][COUNT_BITS-1:0] held_base;
-  logic [COUNT_BITS-1:0]        free_base;
+  logic [THREADS-1:0][COUNT_BITS-1:0] unmet_now;
 
   // Grant terms per candidate thread
   logic [THREADS-1:0][3:0]      spill;
   logic [THREADS-1:0]           granted;
-  logic [THREADS-1:0][3:0]      shared_loss;
 
   logic [THREADS-1:0][3:0]      cap_sat_next;
   logic [THREADS-1:0][3:0]      shared_sat_next;
-  room_t [THREADS-1:0]          cap_room_next;
   room_t [THREADS-1:0]          shared_room_next;
   room_t [THREADS-1:0]          gap_next;
   logic [THREADS-1:0][COUNT_BITS-1:0] held_next;
   logic [COUNT_BITS-1:0]        free_next;
 
   logic                         start;
-  room_t [THREADS-1:0]          cap_reload;
   room_t [THREADS-1:0]          shared_reload;
   room_t [THREADS-1:0]          gap_reload;
-  logic [THREADS-1:0][COUNT_BITS-1:0] unmet_reload;
 
   function automatic logic [3:0] min4(input logic [3:0] a, input logic [3:0] b);
     return (a < b) ? a : b;
   endfunction
 
   // Clamp to 0..8 for the fit compare
-  function automatic logic [3:0] sat8(input logic signed [6:0] value);
+  function automatic logic [3:0] sat8(input near_t value);
     if (value < 7'sd0) return 4'd0;
     if (value > 7'sd8) return 4'd8;
     return value[3:0];
   endfunction
 
-  // Clamp to -8..16, which is all that the saturated room after one cycle can see
+  // Clamp to -16..24, which is all that the saturated room after the pending grant, the returns and one more
+  // grant can see
   function automatic near_t near_of(input room_t value);
-    if (value < -room_t'(8)) return -near_t'(8);
-    if (value > room_t'(16)) return near_t'(16);
+    if (value < -room_t'(16)) return -near_t'(16);
+    if (value > room_t'(24)) return near_t'(24);
     return near_t'(value);
-  endfunction
-
-  // Subtract a late operand of 0..8 from a room, upper bits selected by the borrow
-  function automatic room_t sub_late(input room_t value, input logic [3:0] amount);
-    logic [4:0]                 lower;
-    logic [ROOM_BITS-5:0]       upper;
-    lower = {1'b0, value[3:0]} - {1'b0, amount};
-    upper = lower[4] ? value[ROOM_BITS-1:4] - 1'b1 : value[ROOM_BITS-1:4];
-    return {upper, lower[3:0]};
   endfunction
 
   // Count each thread's returns ahead of the port register
@@ -119,10 +109,20 @@ module raq_credit_pool
     end
   end
 
-  // Drop returns beyond the held count
+  // Spread the pending grant over the threads
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
-      held_sat[t] = (|held[t][COUNT_BITS-1:3]) ? 4'd8 : {1'b0, held[t][2:0]};
+      pend_own[t] = (pend_valid && pend_tid == 2'(t)) ? pend_need : 4'd0;
+      pend_loss[t] = !pend_valid ? 4'd0 : (pend_tid == 2'(t) ? pend_need : pend_spill);
+    end
+  end
+
+  // Drop returns beyond the held count, pending grant included
+  always_comb begin
+    for (int t = 0; t < THREADS; t++) begin
+      logic [4:0] held_near;
+      held_near = ((|held[t][COUNT_BITS-1:3]) ? 5'd8 : {2'b0, held[t][2:0]}) + {1'b0, pend_own[t]};
+      held_sat[t] = (held_near > 5'd8) ? 4'd8 : held_near[3:0];
       ret_over[t] = ret_raw[t] > held_sat[t];
       ret[t] = ret_over[t] ? held_sat[t] : ret_raw[t];
     end
@@ -132,13 +132,13 @@ module raq_credit_pool
   always_comb begin
     ret_total = '0;
     for (int t = 0; t < THREADS; t++) begin
-      logic signed [4:0] gap_near;
-      if (gap[t] < -room_t'(8)) gap_near = -5'sd8;
-      else if (gap[t] > room_t'(8)) gap_near = 5'sd8;
-      else gap_near = 5'(gap[t]);
-      excess[t] = gap_near[4] ? 4'd0 : gap_near[3:0];
+      near_t gap_near;
+      gap_near = near_of(gap[t]) + near_t'(pend_own[t]);
+      if (gap_near < -near_t'(8)) gap_near = -near_t'(8);
+      if (gap_near > near_t'(8)) gap_near = near_t'(8);
+      excess[t] = gap_near[6] ? 4'd0 : gap_near[3:0];
       spare[t] = min4(ret[t], excess[t]);
-      unmet_after[t] = sat8(7'(signed'({1'b0, ret[t]})) - 7'(gap_near));
+      unmet_after[t] = sat8(near_t'(ret[t]) - gap_near);
       ret_total = ret_total + ret[t];
     end
     for (int t = 0; t < THREADS; t++) begin
@@ -151,17 +151,16 @@ module raq_credit_pool
     end
   end
 
-  // Apply returns to every register
+  // Apply the pending grant and the returns to every full-width register
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
-      cap_base[t] = cap_room[t] + room_t'(ret[t]);
-      shared_base[t] = shared_room[t] + room_t'(delta[t]);
-      cap_near[t] = near_of(cap_room[t]) + near_t'(ret[t]);
-      shared_near[t] = near_of(shared_room[t]) + near_t'(delta[t]);
-      gap_base[t] = gap[t] - room_t'(ret[t]);
-      held_base[t] = held[t] - COUNT_BITS'(ret[t]);
+      shared_room_next[t] = shared_room[t] + room_t'(delta[t]) - room_t'(pend_loss[t]);
+      gap_next[t] = gap[t] - room_t'(ret[t]) + room_t'(pend_own[t]);
+      held_next[t] = held[t] - COUNT_BITS'(ret[t]) + COUNT_BITS'(pend_own[t]);
+      cap_near[t] = near_of(room_t'(cfg_cap[t]) - room_t'(held[t])) + near_t'(ret[t]) - near_t'(pend_own[t]);
+      shared_near[t] = near_of(shared_room[t]) + near_t'(delta[t]) - near_t'(pend_loss[t]);
     end
-    free_base = free + COUNT_BITS'(ret_total);
+    free_next = free + COUNT_BITS'(ret_total) - (pend_valid ? COUNT_BITS'(pend_need) : '0);
   end
 
   // Split each offer into the part that fills the thread's own reserve and the part taken from the others
@@ -172,35 +171,16 @@ module raq_credit_pool
     end
   end
 
-  // Select the granted case from candidates prepared per thread
+  // Saturate every candidate ahead of the pick, which then only selects
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
-      cap_sat_next[t] = sat8(7'(cap_near[t]));
-      cap_room_next[t] = cap_base[t];
-      gap_next[t] = gap_base[t];
-      held_next[t] = held_base[t];
-      if (granted[t]) begin
-        cap_sat_next[t] = sat8(7'(cap_near[t]) - 7'(offer_need[t]));
-        cap_room_next[t] = cap_base[t] - room_t'(offer_need[t]);
-        gap_next[t] = gap_base[t] + room_t'(offer_need[t]);
-        held_next[t] = held_base[t] + COUNT_BITS'(offer_need[t]);
-      end
+      cap_sat_next[t] = granted[t] ? sat8(cap_near[t] - near_t'(offer_need[t])) : sat8(cap_near[t]);
 
-      shared_sat_next[t] = {4{!grant_valid}} & sat8(7'(shared_near[t]));
-      shared_loss[t] = '0;
+      shared_sat_next[t] = {4{!grant_valid}} & sat8(shared_near[t]);
       for (int u = 0; u < THREADS; u++) begin
         logic [3:0] loss;
         loss = (u == t) ? offer_need[u] : spill[u];
-        shared_loss[t] = shared_loss[t] | ({4{granted[u]}} & loss);
-        shared_sat_next[t] = shared_sat_next[t] | ({4{granted[u]}} & sat8(7'(shared_near[t]) - 7'(loss)));
-      end
-      shared_room_next[t] = sub_late(shared_base[t], shared_loss[t]);
-    end
-
-    free_next = free_base;
-    for (int u = 0; u < THREADS; u++) begin
-      if (granted[u]) begin
-        free_next = free_base - COUNT_BITS'(offer_need[u]);
+        shared_sat_next[t] = shared_sat_next[t] | ({4{granted[u]}} & sat8(shared_near[t] - near_t'(loss)));
       end
     end
   end
@@ -211,13 +191,14 @@ module raq_credit_pool
 
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
-      gap_reload[t] = room_t'(held_base[t]) - room_t'(cfg_reserve[t]);
-      unmet_reload[t] = gap_reload[t][ROOM_BITS-1] ? COUNT_BITS'(-gap_reload[t]) : '0;
-      cap_reload[t] = room_t'(cfg_cap[t]) - room_t'(held_base[t]);
+      gap_reload[t] = room_t'(held_next[t]) - room_t'(cfg_reserve[t]);
+      unmet_now[t] = gap[t][ROOM_BITS-1] ? COUNT_BITS'(-gap[t]) : '0;
+    end
+    for (int t = 0; t < THREADS; t++) begin
       shared_reload[t] = room_t'(free) + room_t'(delta[t]);
       for (int s = 0; s < THREADS; s++) begin
         if (s != t) begin
-          shared_reload[t] = shared_reload[t] - room_t'(unmet_start[s]);
+          shared_reload[t] = shared_reload[t] - room_t'(unmet_now[s]);
         end
       end
     end
@@ -229,11 +210,13 @@ module raq_credit_pool
       held <= '0;
       free <= SIZE;
       gap <= '0;
-      cap_room <= '0;
       shared_room <= '0;
       room_cap_sat <= '0;
       room_shared_sat <= '0;
-      unmet_start <= '0;
+      pend_valid <= 1'b0;
+      pend_tid <= '0;
+      pend_need <= '0;
+      pend_spill <= '0;
       restart <= 1'b1;
       reload <= 1'b0;
       ret_err_pulse <= 1'b0;
@@ -244,47 +227,67 @@ module raq_credit_pool
       reload <= start;
       ret_err_pulse <= |ret_over;
 
-      if (start) begin
-        gap <= gap_reload;
-        unmet_start <= unmet_reload;
-      end else begin
-        gap <= gap_next;
+      pend_valid <= grant_valid;
+      pend_tid <= grant_tid;
+      pend_need <= '0;
+      pend_spill <= '0;
+      for (int u = 0; u < THREADS; u++) begin
+        if (granted[u]) begin
+          pend_need <= offer_need[u];
+          pend_spill <= spill[u];
+        end
       end
 
+      gap <= start ? gap_reload : gap_next;
+
+      room_cap_sat <= cap_sat_next;
       if (reload) begin
-        cap_room <= cap_reload;
         shared_room <= shared_reload;
         for (int t = 0; t < THREADS; t++) begin
-          room_cap_sat[t] <= sat8(7'(near_of(cap_reload[t])));
-          room_shared_sat[t] <= sat8(7'(near_of(shared_reload[t])));
+          room_shared_sat[t] <= sat8(near_of(shared_reload[t]));
         end
       end else begin
-        cap_room <= cap_room_next;
         shared_room <= shared_room_next;
-        room_cap_sat <= cap_sat_next;
         room_shared_sat <= shared_sat_next;
       end
     end
   end
 
-  // Check every headroom register against its definition
+  // Check every register against its definition
+  // The counts and full-width terms are checked on the counts without the pending grant, and the saturated rooms,
+  // which the fit check reads, on the counts with it.
   always_ff @(posedge clk) begin
+    if (rst_n && reload) begin
+      assert (!pend_valid);
+    end
     if (rst_n && !grant_hold) begin
+      logic [COUNT_BITS+1:0] total;
+      total = (COUNT_BITS + 2)'(free);
       for (int t = 0; t < THREADS; t++) begin
-        room_t cap_expect;
+        total = total + (COUNT_BITS + 2)'(held[t]);
+      end
+      assert (total == (COUNT_BITS + 2)'(SIZE));
+      for (int t = 0; t < THREADS; t++) begin
         room_t shared_expect;
-        cap_expect = room_t'(cfg_cap[t]) - room_t'(held[t]);
+        room_t cap_true;
+        room_t shared_true;
+        logic [COUNT_BITS-1:0] held_true;
         shared_expect = room_t'(free);
+        cap_true = room_t'(cfg_cap[t]) - room_t'(held[t]) - room_t'(pend_own[t]);
+        shared_true = room_t'(free) - (pend_valid ? room_t'(pend_need) : '0);
         for (int s = 0; s < THREADS; s++) begin
+          held_true = held[s] + COUNT_BITS'(pend_own[s]);
           if (s != t && cfg_reserve[s] > held[s]) begin
             shared_expect = shared_expect - room_t'(cfg_reserve[s] - held[s]);
           end
+          if (s != t && cfg_reserve[s] > held_true) begin
+            shared_true = shared_true - room_t'(cfg_reserve[s] - held_true);
+          end
         end
-        assert (cap_room[t] == cap_expect);
         assert (shared_room[t] == shared_expect);
         assert (gap[t] == room_t'(held[t]) - room_t'(cfg_reserve[t]));
-        assert (room_cap_sat[t] == sat8(7'(near_of(cap_expect))));
-        assert (room_shared_sat[t] == sat8(7'(near_of(shared_expect))));
+        assert (room_cap_sat[t] == sat8(near_of(cap_true)));
+        assert (room_shared_sat[t] == sat8(near_of(shared_true)));
       end
     end
   end
