@@ -39,11 +39,11 @@ module raq_credit_pool
   logic                         reload;
 
   // Grant waiting to be applied to the full-width registers
-  logic                         pend_valid;
-  logic [1:0]                   pend_tid;
-  logic [3:0]                   pend_need;
-  logic [3:0]                   pend_spill;
+  // The grant's amounts are kept per thread, not as a thread number, because every pool would then register the
+  // same grant_tid and synthesis merges those registers into one that drives all pools across the strip.
   logic [THREADS-1:0][3:0]      pend_own;
+  logic [3:0]                   pend_spill;
+  logic [3:0]                   pend_need;
   logic [THREADS-1:0][3:0]      pend_loss;
 
   // Return terms, independent of this cycle's grant
@@ -109,11 +109,12 @@ module raq_credit_pool
     end
   end
 
-  // Spread the pending grant over the threads
+  // Take each thread's loss from the pending grant, which is its own need or, for the others, the spill
   always_comb begin
+    pend_need = '0;
     for (int t = 0; t < THREADS; t++) begin
-      pend_own[t] = (pend_valid && pend_tid == 2'(t)) ? pend_need : 4'd0;
-      pend_loss[t] = !pend_valid ? 4'd0 : (pend_tid == 2'(t) ? pend_need : pend_spill);
+      pend_need = pend_need | pend_own[t];
+      pend_loss[t] = (pend_own[t] != 4'd0) ? pend_own[t] : pend_spill;
     end
   end
 
@@ -160,7 +161,7 @@ module raq_credit_pool
       cap_near[t] = near_of(room_t'(cfg_cap[t]) - room_t'(held[t])) + near_t'(ret[t]) - near_t'(pend_own[t]);
       shared_near[t] = near_of(shared_room[t]) + near_t'(delta[t]) - near_t'(pend_loss[t]);
     end
-    free_next = free + COUNT_BITS'(ret_total) - (pend_valid ? COUNT_BITS'(pend_need) : '0);
+    free_next = free + COUNT_BITS'(ret_total) - COUNT_BITS'(pend_need);
   end
 
   // Split each offer into the part that fills the thread's own reserve and the part taken from the others
@@ -213,9 +214,7 @@ module raq_credit_pool
       shared_room <= '0;
       room_cap_sat <= '0;
       room_shared_sat <= '0;
-      pend_valid <= 1'b0;
-      pend_tid <= '0;
-      pend_need <= '0;
+      pend_own <= '0;
       pend_spill <= '0;
       restart <= 1'b1;
       reload <= 1'b0;
@@ -227,13 +226,10 @@ module raq_credit_pool
       reload <= start;
       ret_err_pulse <= |ret_over;
 
-      pend_valid <= grant_valid;
-      pend_tid <= grant_tid;
-      pend_need <= '0;
       pend_spill <= '0;
       for (int u = 0; u < THREADS; u++) begin
+        pend_own[u] <= granted[u] ? offer_need[u] : 4'd0;
         if (granted[u]) begin
-          pend_need <= offer_need[u];
           pend_spill <= spill[u];
         end
       end
@@ -258,7 +254,7 @@ module raq_credit_pool
   // which the fit check reads, on the counts with it.
   always_ff @(posedge clk) begin
     if (rst_n && reload) begin
-      assert (!pend_valid);
+      assert (pend_need == 4'd0);
     end
     if (rst_n && !grant_hold) begin
       logic [COUNT_BITS+1:0] total;
@@ -274,7 +270,7 @@ module raq_credit_pool
         logic [COUNT_BITS-1:0] held_true;
         shared_expect = room_t'(free);
         cap_true = room_t'(cfg_cap[t]) - room_t'(held[t]) - room_t'(pend_own[t]);
-        shared_true = room_t'(free) - (pend_valid ? room_t'(pend_need) : '0);
+        shared_true = room_t'(free) - room_t'(pend_need);
         for (int s = 0; s < THREADS; s++) begin
           held_true = held[s] + COUNT_BITS'(pend_own[s]);
           if (s != t && cfg_reserve[s] > held[s]) begin
