@@ -6,7 +6,7 @@ The credit and ordering protocol of the queue is checked in two small Murphi mod
 Running the models
 ------------------
 
-You run both models with ``make model``. It builds into ``MODEL_BUILD`` (``/tmp/raq-model`` unless you pass another folder), fails if either model reports an error, crashes or runs past five minutes, and prints the state count of each. ``make model-unfixed`` builds three variants, each with one fix switched off by a constant, and passes only if every variant gives a counterexample. Both targets use two verifier threads and run outside CI.
+You run both models with ``make model``. It builds into ``MODEL_BUILD`` (``/tmp/raq-model`` unless you pass another folder), fails if either model reports an error, crashes or runs past five minutes, and prints the state count of each. ``make model-unfixed`` builds four variants, each with one fix switched off by a constant, and passes only if every variant gives a counterexample. Both targets use two verifier threads and run outside CI.
 
 .. list-table:: Fix switches
    :header-rows: 1
@@ -23,6 +23,9 @@ You run both models with ``make model``. It builds into ``MODEL_BUILD`` (``/tmp/
    * - ``arbiter.m``
      - ``FILL_AFTER_RETURNS``
      - reserve fill of a grant taken from the held count after that cycle's returns
+   * - ``arbiter.m``
+     - ``PENDING_IN_RETURNS``
+     - returns and the fill taken from the held count with the pending grant, not from the late register
 
 Messages model
 --------------
@@ -56,7 +59,7 @@ Arbiter model
 
 Each rule firing is one ``clk`` cycle with the edges of the specification's pipeline table. The input register loads at E0. At E1 staging, the bank write registers and the window append load, and a bypass grant can be taken from the input register. At E2 the macros are written and the earliest bank grant loads, together with each bank's read enable and row. At E3 the macro is read or the bypass register loads from staging, and at E4 the output register loads. Each thread owns two rows in each of two banks. Slot and bank placement, the head bank, and the rule that a bank before the head bank reads the next row (wrapping to the base) follow the specification.
 
-The pools carry the held and free counts, the port register of the returns and the cap room and shared room registers, which are updated incrementally by the grant and return rule of the specification's credit pools section. The fit check reads these registers saturated to the width, so a wrong register changes the grants. The pick is round robin after the last granted thread, first among threads at the loss limit, then among qualifying threads, then among all threads with k of at least 1.
+The pools follow the pipeline of the specification's credit pools section. The held and free counts and the shared room register run one grant late, a pending register holds the last grant's thread, need and spill, and the saturated cap room and shared room are registers of their own that take the same cycle's grant. Each cycle the late registers take the pending grant and the returns, and the saturated rooms are formed from the new late values less the grant of the cycle. The fit check reads only the saturated rooms, so a wrong register changes the grants. The pick is round robin after the last granted thread, first among threads at the loss limit, then among qualifying threads, then among all threads with k of at least 1.
 
 Every micro-op carries its thread's sequence number, and the numbers are renumbered after each dispatch so that the next expected one is always 0. Idle fields, free rows and window entries beyond the count are undefined.
 
@@ -75,9 +78,9 @@ Every micro-op carries its thread's sequence number, and the numbers are renumbe
      - assertion
    * - a grant never exceeds the cap or the shared room by definition
      - assertion at the grant
-   * - held plus free equals the pool, held is within the cap, and the free count covers every unmet reserve
+   * - held plus free equals the pool, held is within the cap, and the free count covers every unmet reserve, on the counts with the pending grant
      - invariant
-   * - each cap room and shared room register equals its definition after every edge
+   * - the late shared room equals its definition on the late counts, and each saturated room equals the saturated definition on the counts with the pending grant, after every edge
      - invariant
    * - a thread with k of at least 1 is granted within the loss limit plus one further cycle
      - invariant
@@ -135,7 +138,7 @@ The arbiter model was first written with a ROB of 3, a load bit chosen per micro
 Results
 -------
 
-The runs below were made with ``make model`` and ``make model-unfixed`` on two threads.
+The runs below were made with ``make model THREADS=1`` and ``make model-unfixed THREADS=1`` on the pool pipeline of run 23, on one verifier thread. The arbiter model explores exactly as many states as before that change (720,208), because the late registers and the pending grant hold the same information as the registers that they replace.
 
 .. list-table:: Results
    :header-rows: 1
@@ -147,23 +150,27 @@ The runs below were made with ``make model`` and ``make model-unfixed`` on two t
    * - ``messages``
      - no error
      - 31,651
-     - 14 s
+     - 13 s
    * - ``arbiter``
      - no error
      - 720,208
-     - 106 s
+     - 193 s
    * - ``messages-ready`` (no ready correction)
      - transfer into a full queue
-     - 174
+     - 179
      - under 1 s
    * - ``arbiter-guard`` (no starvation guard)
      - a fitting thread waits past the limit
-     - 510,573
-     - 64 s
+     - 536,084
+     - 129 s
    * - ``arbiter-fill`` (fill from the held count before returns)
-     - shared room differs from its definition
-     - 415
+     - saturated shared room differs from its definition
+     - 1,793
      - under 1 s
+   * - ``arbiter-pending`` (returns and fill from the late held count)
+     - late shared room differs from its definition
+     - 8,353
+     - 1 s
 
 Decisions for the specification
 -------------------------------
@@ -175,6 +182,7 @@ Writing the models needed these rules, which the specification must state:
 * The loss counter counts cycles in which the thread had k of at least 1 and was not granted. It is not cleared in cycles with k of 0, only by a grant. A thread at the limit is picked only if its k is at least 1.
 * With two threads at the limit, round robin picks one, so a fitting thread waits at most the limit plus the number of threads less one.
 * Returns for thread t in pool r are applied before the grant's fill is computed, and the fill uses the held count less those returns.
+* With the counts one grant late, the return check, the split of returns and the fill use the held count with the pending grant added. The late registers take the pending grant and the returns in the same edge, and the saturated rooms take the same cycle's grant on top.
 * Dispatch never sees a bank group and a bypass group in one cycle, and order is grant order, because both paths take two edges from the grant register.
 
 Counterexamples as testbench cases

@@ -11,13 +11,15 @@ CFLAGS_MODEL = -O2 -mcx16
 MODELS = messages arbiter
 
 # Each variant undoes one fix and must give a counterexample
-VARIANTS = messages-ready arbiter-guard arbiter-fill
+VARIANTS = messages-ready arbiter-guard arbiter-fill arbiter-pending
 messages-ready_SOURCE = messages
 messages-ready_EDIT = s/^  READY_RULE_FIXED : true;/  READY_RULE_FIXED : false;/
 arbiter-guard_SOURCE = arbiter
 arbiter-guard_EDIT = s/^  STARVATION_GUARD : true;/  STARVATION_GUARD : false;/
 arbiter-fill_SOURCE = arbiter
 arbiter-fill_EDIT = s/^  FILL_AFTER_RETURNS : true;/  FILL_AFTER_RETURNS : false;/
+arbiter-pending_SOURCE = arbiter
+arbiter-pending_EDIT = s/^  PENDING_IN_RETURNS : true;/  PENDING_IN_RETURNS : false;/
 
 .PHONY: model model-unfixed clean FORCE
 

@@ -16,6 +16,7 @@ const
   GUARD_LIMIT : 2;
   STARVATION_GUARD : true;
   FILL_AFTER_RETURNS : true;
+  PENDING_IN_RETURNS : true;
 
 type
   Thread : 0 .. THREADS - 1;
@@ -73,6 +74,13 @@ type
     lq : array [Position] of boolean;
   end;
 
+  Pending : record
+    valid : boolean;
+    tid : Thread;
+    need : array [Pool] of Entries;
+    spill : array [Pool] of Entries;
+  end;
+
 var
   ready : array [Thread] of boolean;
   input : Group;
@@ -88,8 +96,10 @@ var
   held : array [Thread] of array [Pool] of Credits;
   free : array [Pool] of Credits;
   returned : array [Thread] of array [Pool] of 0 .. RETURN_MAX;
-  cap_room : array [Thread] of array [Pool] of Room;
   shared_room : array [Thread] of array [Pool] of Room;
+  pending : Pending;
+  cap_sat : array [Thread] of array [Pool] of Entries;
+  shared_sat : array [Thread] of array [Pool] of Entries;
   last : Thread;
   losses : array [Thread] of Losses;
   waited : array [Thread] of Losses;
@@ -134,19 +144,56 @@ begin
   return x;
 end;
 
--- Headroom by definition
+-- Part of the pending grant that thread t holds, and the shared room that it takes from t
+function PendingOwn(t : Thread; r : Pool) : Entries;
+begin
+  if pending.valid & pending.tid = t then return pending.need[r]; end;
+  return 0;
+end;
+
+function PendingLoss(t : Thread; r : Pool) : Entries;
+begin
+  if !pending.valid then return 0; end;
+  if pending.tid = t then return pending.need[r]; end;
+  return pending.spill[r];
+end;
+
+-- Counts with the pending grant, as the fit check sees them
+function Held(t : Thread; r : Pool) : Credits;
+begin
+  return held[t][r] + PendingOwn(t, r);
+end;
+
+function Free(r : Pool) : Credits;
+begin
+  if pending.valid then return free[r] - pending.need[r]; end;
+  return free[r];
+end;
+
+-- Headroom by definition, on the counts with the pending grant and on the late counts
 function Unmet(s : Thread; r : Pool) : Room;
 begin
-  return Max0(Reserve(s, r) - held[s][r]);
+  return Max0(Reserve(s, r) - Held(s, r));
 end;
 
 function SharedDefinition(t : Thread; r : Pool) : Room;
 var
   room : Room;
 begin
-  room := free[r];
+  room := Free(r);
   for s : Thread do
     if s != t then room := room - Unmet(s, r); end;
+  end;
+  return room;
+end;
+
+function LateSharedDefinition(t : Thread; r : Pool) : Room;
+var
+  room : Room;
+begin
+  room := free[r];
+  for s : Thread do
+    if s != t then room := room - Max0(Reserve(s, r) - held[s][r]); end;
   end;
   return room;
 end;
@@ -218,7 +265,7 @@ begin
     if j <= Available(t) then
       fits := true;
       for r : Pool do
-        if Need(t, r, j) > Saturate(cap_room[t][r]) | Need(t, r, j) > Saturate(shared_room[t][r]) then
+        if Need(t, r, j) > cap_sat[t][r] | Need(t, r, j) > shared_sat[t][r] then
           fits := false;
         end;
       end;
@@ -250,6 +297,12 @@ procedure ClearRead();
 begin
   undefine read;
   read.valid := false;
+end;
+
+procedure ClearPending();
+begin
+  undefine pending;
+  pending.valid := false;
 end;
 
 -- Renumber thread t's micro-ops after n of them have left, so the next expected one is 0
@@ -289,12 +342,16 @@ begin
     for r : Pool do
       held[t][r] := 0;
       returned[t][r] := 0;
-      cap_room[t][r] := Cap(t, r);
+      cap_sat[t][r] := Saturate(Cap(t, r));
     end;
   end;
+  ClearPending();
   for r : Pool do
     free[r] := PoolSize(r);
-    for t : Thread do shared_room[t][r] := SharedDefinition(t, r); end;
+    for t : Thread do
+      shared_room[t][r] := SharedDefinition(t, r);
+      shared_sat[t][r] := Saturate(shared_room[t][r]);
+    end;
   end;
   for b : Bank do
     undefine bank_write[b];
@@ -313,8 +370,8 @@ end;
 ruleset offer : Offer; rob_back : Choice; lq_back : Choice do
 rule "cycle"
   (offer != 0 -> ready[OfferThread(offer)])
-  & (rob_back != THREADS -> held[rob_back][ROB] > returned[rob_back][ROB])
-  & (lq_back != THREADS -> held[lq_back][LQ] > returned[lq_back][LQ])
+  & (rob_back != THREADS -> Held(rob_back, ROB) > returned[rob_back][ROB])
+  & (lq_back != THREADS -> Held(lq_back, LQ) > returned[lq_back][LQ])
 ==>
 var
   tid : Thread;
@@ -336,6 +393,7 @@ var
   old_held : array [Thread] of Credits;
   grown : array [Thread] of Room;
   fill : Room;
+  spill : array [Pool] of Entries;
   total : Room;
   next_ready : array [Thread] of boolean;
   room : Room;
@@ -367,7 +425,7 @@ begin
     bypass := BypassCandidate(u);
     for r : Pool do
       need[r] := Need(u, r, k);
-      assert held[u][r] + need[r] <= Cap(u, r) "grant beyond the cap";
+      assert Held(u, r) + need[r] <= Cap(u, r) "grant beyond the cap";
       assert need[r] <= SharedDefinition(u, r) "grant beyond the shared room";
     end;
   else
@@ -412,35 +470,62 @@ begin
     gone := read.count;
   end;
 
-  -- Update the pools: last cycle's returns and this cycle's grant
+  -- Update the pools. The late registers take the pending grant and last cycle's returns, and the saturated
+  -- rooms take this cycle's grant as well.
   for r : Pool do
     total := 0;
     for t : Thread do
-      old_held[t] := held[t][r];
+      if PENDING_IN_RETURNS then
+        old_held[t] := Held(t, r);
+      else
+        old_held[t] := held[t][r];
+      end;
       total := total + returned[t][r];
-      grown[t] := Max0(Reserve(t, r) - (held[t][r] - returned[t][r])) - Unmet(t, r);
+      grown[t] := Max0(Reserve(t, r) - (old_held[t] - returned[t][r])) - Max0(Reserve(t, r) - old_held[t]);
     end;
     fill := 0;
     if u != THREADS then
       if FILL_AFTER_RETURNS then
         fill := MinRoom(need[r], Max0(Reserve(u, r) - (old_held[u] - returned[u][r])));
       else
-        fill := MinRoom(need[r], Unmet(u, r));
+        fill := MinRoom(need[r], Max0(Reserve(u, r) - old_held[u]));
       end;
     end;
+    spill[r] := need[r] - fill;
     for t : Thread do
-      shared_room[t][r] := shared_room[t][r] + total - need[r];
+      shared_room[t][r] := shared_room[t][r] + total - PendingLoss(t, r);
       for s : Thread do
         if s != t then shared_room[t][r] := shared_room[t][r] - grown[s]; end;
       end;
-      if u != THREADS & u != t then shared_room[t][r] := shared_room[t][r] + fill; end;
-      cap_room[t][r] := cap_room[t][r] + returned[t][r];
-      held[t][r] := held[t][r] - returned[t][r];
+      held[t][r] := held[t][r] - returned[t][r] + PendingOwn(t, r);
     end;
-    free[r] := free[r] + total - need[r];
-    if u != THREADS then
-      held[u][r] := held[u][r] + need[r];
-      cap_room[u][r] := cap_room[u][r] - need[r];
+    if pending.valid then
+      free[r] := free[r] + total - pending.need[r];
+    else
+      free[r] := free[r] + total;
+    end;
+    for t : Thread do
+      if u = t then
+        cap_sat[t][r] := Saturate(Cap(t, r) - held[t][r] - need[r]);
+        shared_sat[t][r] := Saturate(shared_room[t][r] - need[r]);
+      elsif u != THREADS then
+        cap_sat[t][r] := Saturate(Cap(t, r) - held[t][r]);
+        shared_sat[t][r] := Saturate(shared_room[t][r] - spill[r]);
+      else
+        cap_sat[t][r] := Saturate(Cap(t, r) - held[t][r]);
+        shared_sat[t][r] := Saturate(shared_room[t][r]);
+      end;
+    end;
+  end;
+
+  -- Register the grant's amounts for the late registers
+  ClearPending();
+  if u != THREADS then
+    pending.valid := true;
+    pending.tid := u;
+    for r : Pool do
+      pending.need[r] := need[r];
+      pending.spill[r] := spill[r];
     end;
   end;
 
@@ -579,21 +664,25 @@ begin
 end;
 end;
 
--- Credit ownership
+-- Credit ownership, on the counts with the pending grant
 invariant "held plus free is the pool"
-  forall r : Pool do held[0][r] + held[1][r] + free[r] = PoolSize(r) end;
+  forall r : Pool do Held(0, r) + Held(1, r) + Free(r) = PoolSize(r) end;
 
 invariant "held within the cap"
-  forall t : Thread do forall r : Pool do held[t][r] <= Cap(t, r) end end;
+  forall t : Thread do forall r : Pool do Held(t, r) <= Cap(t, r) end end;
 
 invariant "unmet reserves covered by the free count"
-  forall r : Pool do free[r] >= Unmet(0, r) + Unmet(1, r) end;
+  forall r : Pool do Free(r) >= Unmet(0, r) + Unmet(1, r) end;
 
-invariant "cap room matches its definition"
-  forall t : Thread do forall r : Pool do cap_room[t][r] = Cap(t, r) - held[t][r] end end;
+-- Headroom: late registers on the late counts, saturated rooms on the counts with the pending grant
+invariant "shared room matches its definition one grant late"
+  forall t : Thread do forall r : Pool do shared_room[t][r] = LateSharedDefinition(t, r) end end;
 
-invariant "shared room matches its definition"
-  forall t : Thread do forall r : Pool do shared_room[t][r] = SharedDefinition(t, r) end end;
+invariant "saturated cap room matches its definition"
+  forall t : Thread do forall r : Pool do cap_sat[t][r] = Saturate(Cap(t, r) - Held(t, r)) end end;
+
+invariant "saturated shared room matches its definition"
+  forall t : Thread do forall r : Pool do shared_sat[t][r] = Saturate(SharedDefinition(t, r)) end end;
 
 -- Queue
 invariant "window within the thread's rows"
@@ -605,5 +694,5 @@ invariant "a fitting thread is granted within the guard limit"
 
 -- Deadlock freedom
 invariant "with every credit back, a thread with micro-ops fits"
-  (forall t : Thread do forall r : Pool do held[t][r] = 0 end end)
+  (forall t : Thread do forall r : Pool do Held(t, r) = 0 end end)
   -> forall t : Thread do (Available(t) >= 1 -> Fit(t) >= 1) end;
