@@ -166,3 +166,44 @@ The chapter Model checks reports what the two Murphi models found. With every fi
      - serious
      - The fix of S5. Returns are applied first and the fill uses the held count less those returns. The headroom assertion checks every register against its definition.
      - ``+test=credits``, the headroom assertion
+   * - M4
+     - Arbiter model of the pool pipeline of run 23 with the return check, the split of returns and the fill taken from the late held count instead of the held count with the pending grant (``arbiter-pending``). Thread 0, with a ROB reserve of 1, was granted one ROB entry and returned one in the next cycle. Split on the late held count, which did not yet hold the grant, the return counted as a refill of the reserve, and thread 1's late ROB shared room left its definition (found after 8,353 states).
+     - serious
+     - The return check, the split of returns and the fill use the late held count plus the pending grant (section Pool pipeline). The headroom assertion checks the late registers on the late counts and the saturated rooms on the counts with the pending grant.
+     - ``+test=credits``, the headroom assertion
+
+
+Credit loop pipeline review
+---------------------------
+
+Run 23 moved the pools' counts and full-width terms one cycle behind the grant. The changed section Credit pools and headroom was reviewed against the requirements alone, and the review worked the cases below through it. None of them changes the RTL of commit 3348fd1 as built, which in the bench's runs grants exactly as the frozen RTL does, cycle for cycle (run 23's record). Each exposed text that could be built wrongly, and the section now states the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - In the second reload cycle a thread at its store queue reserve of 8 returns 2. Read as free plus the cycle's returns less the unmet reserves in the gap register, thread 0's shared room reloads as 1 + 2 - 0 = 3 where its definition gives 1, and thread 0 is granted 3 instead of 1.
+     - serious as written, none as built
+     - The reload adds each thread's own accepted returns and only the spare part of the others', so returns that refill a reserve add nothing. The section states this.
+     - the headroom assertion in every run; a directed case is not yet in the testbench
+   * - L2
+     - Reserves of 512 for three threads would put thread 0's shared room at -1,032, which an 11-bit signed register wraps to +1,016.
+     - none
+     - The ring refuses reserves that add up to more than the pool, so every shared room and gap lies in -512..512. The section states the range.
+     - ``+test=config``, ``+test=ring`` (refused reserve writes)
+   * - L3
+     - A thread at reserve 2 holding 1 gets 3 returns and a grant of 4 in one cycle. With R read as the raw return count the fill is 4 and the spill 0, where the definitions need a fill of 2 and a spill of 2.
+     - minor
+     - R is the accepted part of the returns, after the drop beyond the held count. The section says so.
+     - ``+test=credits`` (returns beyond the held count)
+   * - L4
+     - A grant pending at a core reset would, if the pending register kept it, be counted in the reload after the reset, leaving 5 ROB entries held that no return will ever free.
+     - minor
+     - The register table gives each register's core reset value. The pending registers clear with the counts, so the reset reload has no pending grant.
+     - ``+test=resets``

@@ -81,7 +81,7 @@ Output slots at and above the group's count carry stale data.
 Credit pools
 ~~~~~~~~~~~~
 
-There is one pool per resource. Each holds the free count, the count held by each thread, the headroom registers of every thread, and a register for its return port (up to eight returns per cycle). Counts are 10 bits. The return lanes are counted per thread ahead of the port register, so the register holds four counts of 0 to 8 rather than the lanes. Each pool also keeps the gap of every thread (held less reserve), from which the part of a return or grant that touches a reserve is taken.
+There is one pool per resource. Each holds the free count, the count held by each thread, the shared room of every thread, and a register for its return port (up to eight returns per cycle). Counts are 10 bits. The return lanes are counted per thread ahead of the port register, so the register holds four counts of 0 to 8 rather than the lanes. Each pool also keeps the gap of every thread (held less reserve), from which the part of a return or grant that touches a reserve is taken. These registers follow the grants one cycle late, and the pool keeps the saturated rooms that the arbiter reads in registers of their own (section Credit pools and headroom).
 
 Stall arbiter
 ~~~~~~~~~~~~~
@@ -141,25 +141,89 @@ For pool r and thread t, the two headroom terms are the cap room and the shared 
 
     ``shared_room[t][r] = free[r] - sum over s != t of max(0, reserve[s][r] - held[s][r])``
 
-Both are kept as signed full-width registers and updated incrementally, so the loop never recomputes them from the counts. Each is also kept saturated to 0..8 in a 4-bit register (``room_cap_sat`` and ``room_shared_sat``), which is what the check reads. A prefix that needs c entries of pool r fits when c <= sat(``cap_room``) and c <= sat(``shared_room``), where sat clamps to 0..8. The ROB needs k for a prefix of k. Clamping at zero means that a cap lowered below what a thread holds stops that thread and nothing wraps.
+A prefix that needs c entries of pool r fits when c <= sat(``cap_room``) and c <= sat(``shared_room``), where sat clamps to 0..8. The ROB needs k for a prefix of k. Clamping at zero means that a cap lowered below what a thread holds stops that thread and nothing wraps.
 
-When thread u is granted G entries of pool r in a cycle in which returns of R[s] entries for each thread s take effect, the updates are:
+When thread u is granted G entries of pool r in a cycle in which R[s] returned entries of each thread s are accepted (section Returns), the counts and terms change as follows:
 
 * ``held[u]`` rises by G, every ``held[s]`` falls by R[s], and ``free`` changes by the sum of returns less G.
-* The part of G that fills u's unmet reserve is ``fill = min(G, max(0, reserve[u] - (held[u] - R[u])))``, taken from the held count after that cycle's returns.
+* The part of G that fills u's unmet reserve is ``fill = min(G, max(0, reserve[u] - (held[u] - R[u])))``, taken from the held count after that cycle's returns. The rest of G, ``spill = G - fill``, is taken from the other threads' shared room.
 * ``cap_room[u]`` falls by G less R[u], and every other thread's ``cap_room`` rises by its own return.
 * ``shared_room[u]`` changes by the sum of returns less G, less the growth of the other threads' unmet reserves from their returns.
-* Every other thread's ``shared_room`` changes by the sum of returns, less the growth from returns of the unmet reserves of the threads other than itself, less G, plus fill.
+* Every other thread's ``shared_room`` changes by the sum of returns, less the growth from returns of the unmet reserves of the threads other than itself, less spill.
 
-Returns are applied first, and the fill is then computed from the held count less those returns. Taking fill from the held count after the returns keeps the registers equal to their definitions when a grant and a return meet on a thread that is exactly at its reserve.
+Returns are applied first, and the fill is then computed from the held count less those returns. Taking the fill from the held count after the returns keeps the terms equal to their definitions when a grant and a return meet on a thread that is exactly at its reserve.
 
-The pick does not wait for G. Each pool receives every thread's needs at that thread's own k (``offer_need``) before the pick, prepares the update for each thread being granted, and selects one with the grant's thread number. An assertion in the pool compares every headroom register with its definition in every cycle in which no configuration reload is in progress.
+The ring refuses reserves that add up to more than the pool (section Ring stop and handshake), so every shared room and every gap lies between -512 and 512, and 11 bits signed hold them without wrapping.
 
-Returns are registered at the port at edge n and applied at edge n+1, so a returned entry can be granted at edge n+2 at the earliest. Per pool and thread, returns beyond the held count at the start of the cycle are dropped and set the pool's ``RET_ERR`` flag. The grant of the same cycle does not count towards that held count.
+Pool pipeline
+~~~~~~~~~~~~~
 
-When the ``clk`` copy of the caps or reserves changes, every headroom register is reloaded from its definition. The copy loads at an edge A together with the reload request (``cfg_recompute``), so the pools never hold new caps against old headroom. Grants are held off in the two cycles that begin at A and A+1, so no grant register loads at A+1 or A+2. In the first of these cycles each pool reloads every thread's gap and unmet reserve from the held count after that cycle's returns. In the second it reloads the cap room and the shared room, with that cycle's returns included. The check uses the new values from A+2 on, so the first grant made with them loads at A+3. A grant that loads at A was decided on the old rooms. No grant uses a mix of old and new values. Returns keep being applied during the reload.
+Only the saturated rooms take part in the one-cycle loop. Everything else in the pool follows one cycle behind the grant:
 
-A reload also follows every core reset (the pools hold grants off for the first two cycles after it), the first copy after every core reset, and the first copy after every ring reset, whether or not a value changed.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 26 24 14
+
+   * - Register
+     - Width
+     - Holds, at the start of cycle n
+     - Read by
+     - Core reset
+   * - ``room_cap_sat[t]``, ``room_shared_sat[t]``
+     - 4 bits, 0..8
+     - sat of each term, with every grant up to cycle n-1
+     - the fit check of cycle n
+     - 0
+   * - ``pend_own[t]``, ``pend_spill``
+     - 4 bits each
+     - the grant of cycle n-1 in this pool: G for the granted thread and 0 for the others, and its spill
+     - the late update and the saturated rooms of cycle n
+     - 0
+   * - ``held[t]``, ``free``
+     - 10 bits
+     - the counts with every grant up to cycle n-2
+     - the late update, the return check, the status snapshot
+     - 0, pool size
+   * - ``gap[t]``
+     - 11 bits, signed
+     - ``held[t] - reserve[t]`` on the same counts
+     - the split of returns and the fill
+     - 0
+   * - ``shared_room[t]``
+     - 11 bits, signed
+     - the shared room on the same counts
+     - the saturated shared room
+     - 0, reloaded
+
+The pending grant is kept per thread rather than as a thread number, because every pool would otherwise register the same grant and synthesis would merge those registers into one driving all pools. A thread's loss from the pending grant is its own G when that is not 0, and otherwise the spill, which is 0 for the granted thread itself when its G is 0.
+
+The cap room is not a register. It is formed each cycle from the cap and the late held count.
+
+In cycle n the pool works on the counts as the fit check sees them, which are the late counts with the pending grant added. On these counts it drops returns beyond the held count and splits each return into the part that refills a reserve and the spare part. It also finds each thread's unmet reserve after the returns, from which the fill of any grant in cycle n is taken. All of this depends on registers only.
+
+At edge n+1 the pool loads:
+
+* the late registers, with the pending grant and the returns of cycle n applied by the rules above;
+* ``pend_own`` and ``pend_spill`` with the grant of cycle n, its G and its spill selected by the grant's thread;
+* each saturated room, from the late term clamped to -16..24, plus the change from the pending grant and the returns, less this cycle's G (for the granted thread) or spill (for the others), saturated to 0..8.
+
+A late term below -16 or above 24 cannot leave 0 or 8 after a pending grant of at most 8, returns of at most 8 and a grant of at most 8, so the clamp loses nothing. The pool prepares the saturated result for each thread that could be granted, from each thread's needs at its own k (``offer_need``) and its spill, before the pick is known. The grant's thread then only selects one of them.
+
+An assertion in the pool checks every register against its definition in every cycle in which no reload is in progress. The late held counts and free count must add up to the pool size, and ``gap`` and ``shared_room`` must equal their definitions on the late counts. The saturated rooms must equal sat of their definitions on the counts with the pending grant.
+
+Returns
+~~~~~~~
+
+Returns are registered at the port at edge n and applied at edge n+1, so a returned entry can be granted at edge n+2 at the earliest. Per pool and thread, returns beyond the held count at the start of the cycle (including the pending grant) are dropped and set the pool's ``RET_ERR`` flag. The grant of the same cycle does not count towards that held count.
+
+Reload
+~~~~~~
+
+When the ``clk`` copy of the caps or reserves changes, the headroom is reloaded from its definition. The copy loads at an edge A together with the reload request (``cfg_recompute``), so the pools never hold new caps against old headroom. Grants are held off in the two cycles that begin at A and A+1, so no grant register loads at A+1 or A+2. In the first of these cycles each pool reloads every thread's gap from the held count after that cycle's accepted returns, with the grant that loaded at A included. That grant is then applied, so the pending registers are 0 in the second cycle. There each pool reloads thread t's shared room as the free count, plus t's change from that cycle's returns by the rules above (its own accepted returns and the spare part of the others'), less the other threads' unmet reserves at the start of the cycle, which it takes from the gap register. Returns that refill a reserve in that cycle therefore add nothing to the other threads' shared room. The saturated rooms follow from the reloaded values. The check uses the new values from A+2 on, so the first grant made with them loads at A+3. A grant that loads at A was decided on the old rooms. No grant uses a mix of old and new values. Returns keep being applied during the reload.
+
+A reload also follows every core reset (the pools hold grants off for the first two cycles after it), the first copy after every core reset, and the first copy after every ring reset, whether or not a value changed. A core reset clears the pending registers with the counts, so the reload after it has no pending grant. Two copies that load in consecutive cycles each start the sequence, and the hold-offs overlap.
+
+The held and free counts that the status snapshot reads are the late ones, so the snapshot shows a grant one ``clk`` cycle later than the grant register does.
 
 
 Stall arbiter and pick rule
@@ -175,7 +239,7 @@ The pick uses a round-robin order that starts after the last granted thread:
 
 A thread's loss counter rises in each cycle in which its k >= 1 and another thread is picked, and clears only when the thread is picked. It is not cleared in a cycle in which its k is 0, saturates at 8, and holds while grants are held off. A thread at the limit is picked first only in a cycle in which its k >= 1. The first two classes keep a credit-starved thread from taking every other cycle while another thread is ready to send eight. The starvation guard keeps a thread with a few fitting micro-ops from waiting forever behind threads that always qualify. When several threads are at the limit, round robin picks one of them, so a thread waits at most 8 picks to reach the limit and 3 more behind the other threads at it. A thread is therefore granted in its 12th cycle with k >= 1 at the latest, counting only cycles in which grants are not held off.
 
-The grant lowers the pools' rooms for the next cycle's check. This is the one-cycle loop of the design (section Loop budget).
+The grant lowers the pools' saturated rooms for the next cycle's check. This is the one-cycle loop of the design (section Loop budget).
 
 Ring stop and handshake
 -----------------------
@@ -482,7 +546,7 @@ The columns of banks 0 and 7 carry no bus wires. At the outline of run 03 this b
 Loop budget
 ~~~~~~~~~~~
 
-The one-cycle loop runs from the saturated headroom registers through the check and the pick back into the headroom registers. A second loop runs from the window registers through their prefix counts and the pick back into the windows. Both must close at SS (0.63 V, 100 C) with scan flip-flops, clock gates, 5% OCV and 35 ps uncertainty.
+The one-cycle loop runs from the saturated rooms through the check and the pick back into the saturated rooms. A second loop runs from the window registers through their prefix counts and the pick back into the windows. Both must close at SS (0.63 V, 100 C) with scan flip-flops, clock gates, 5% OCV and 35 ps uncertainty.
 
 The time for logic is the period less uncertainty, setup, clock-to-output and the clock's uncommon part, with the data path derated by 5%. From the ASAP7 SS library, ``SDFHx1`` has a clock-to-output of about 95 ps and a setup of about 40 ps, and a loaded two-input gate with local wire takes about 35 ps.
 
@@ -516,17 +580,13 @@ The time for logic is the period less uncertainty, setup, clock-to-output and th
      - 4
      - 4
      - 4
-   * - Select of the granted thread's needs and fan-out to the pools
+   * - Need at k, spill, and the 7-bit subtraction and saturation of each candidate (beside the pick)
+     - 11
+     - (11)
+     -
+   * - Fan-out of the grant to the pools and selection of the prepared candidate
      - 4
      - 4
-     -
-   * - One 11-bit add on each headroom register
-     - 6
-     - 6
-     -
-   * - Saturation to 0..8 and load select
-     - 3
-     - 3
      -
    * - Fan-out of k and 9-way selection of the shifted window
      - 5
@@ -534,17 +594,25 @@ The time for logic is the period less uncertainty, setup, clock-to-output and th
      - 5
    * - Total
      -
-     - 24 (840 ps)
+     - 22 (770 ps)
      - 24 (840 ps)
 
-Both loops leave about 100 ps, or 9% of the period. The window loop meets this only if the shifted and appended window for every k is formed ahead of the selection, so that k ends in one 9-way selection. Recomputing the headroom terms from the counts inside the loop would cost about 1.6 ns, which is why they are registers. Placed timing of the loop must be within about 5% of the period, and the RTL is restructured until it is. Run 16 placed the loop at -49.9 ps, 4.2% of the period, by fencing its cells on the centre slice during global placement, on the RTL that commit b35bf6f last changed. The rest of run 13's miss is wire between pools spread along the strip, which the RTL cannot shorten, so the RTL is frozen there (see RTL freeze).
+The pool loop counts its longer branch, the candidates that each pool prepares beside the pick (11 levels against the pick's 4), and leaves about 180 ps. The window loop leaves about 100 ps, or 9% of the period, and meets this only if the shifted and appended window for every k is formed ahead of the selection, so that k ends in one 9-way selection. Recomputing the shared room from the counts inside the loop would cost about 1.6 ns, which is why it is a register. The cap room is one subtraction from the late held count and is formed afresh each cycle, ahead of the candidates. Placed timing of the loop must be within about 5% of the period, and the RTL is restructured until it is. Run 16 placed the loop at -49.9 ps, 4.2% of the period, by fencing its cells on the centre slice during global placement, on the RTL that commit b35bf6f last changed. Run 22's sign-off still missed setup by 188.9 ps, worst on a path from a saturated room through the pick into a full-width shared room, because on that RTL every full-width register took the same cycle's grant. Run 23 moved the counts and full-width terms one cycle behind the grant (section Pool pipeline), so that only the saturated rooms, the windows and the pick's own state follow the pick within the cycle. On run 23's placement, at SS with ideal clocks, the recurrence's worst path reads -118.6 ps (run 22: -136.1 ps) and the whole block -126.5 ps (run 22: -146.7 ps). The worst path now stays inside one pool, from the pending grant through the split of returns into a saturated room, and the windows' entries and prefix counts hold 909 of the 1,742 endpoints that miss. The loop is therefore not yet within 5% of the period.
 
 The grant's fan-out to the eight read enables and rows leaves the window loop after the pick (19 levels). Because the head is a register, each thread's enables can be rotated ahead of the pick, so only a 3-level selection and about 175 um of buffered wire to the outermost bank follow, and the path ends near 850 ps of the 948 ps. If placement shows otherwise, a grant copy in each bank slice is added to both paths (section Pipeline and latency). The 512 crossbar selects come from a registered copy of the grant.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen as it stands after commit b35bf6f, the last commit that changed ``rtl/``. The freeze rests on three results. The loop budget's placed timing is met with the fence of run 16. Run 13's sign-off passed the bench, coverage (every line and branch), equivalence, structure and crossings on it. The four mutants that survive cannot be told apart at the ports (section Mutants). A later change to the RTL needs a reason from a report, a review or a failing test.
+The RTL was frozen after commit b35bf6f. The freeze rests on three results. The loop budget's placed timing is met with the fence of run 16. Run 13's sign-off passed the bench, coverage (every line and branch), equivalence, structure and crossings on it. The four mutants that survive cannot be told apart at the ports (section Mutants). A later change to the RTL needs a reason from a report, a review or a failing test.
+
+The RTL has changed once since, in the credit pools only (commits 3348fd1 and 1b87868, run 23). The reason is this line of run 22's sign-off, which the fence of run 16 had not removed because the fence is not in the flow::
+
+    fail setup/func/SS: -0.1889 ns (at least 0), g_pool[4].u_pool.room_cap_sat[1]$_SDFF_PN0_/QN to g_pool[2].u_pool.shared_room[30]$_SDFF_PN0_/D; 1976 of 21589 endpoints miss
+
+The change takes the pools' counts and full-width terms out of the one-cycle loop (section Pool pipeline). The grant at the ports is the same in every cycle. Only the held and free snapshots read over the ring show a grant one ``clk`` cycle later.
+
+At 52% the changed RTL gives a core of 359.10 x 71.82 um and a die of 361.26 x 73.98 um, or 26,726 um2 (run 23's floorplan), which is larger than the frozen outline below. In the frozen outline its starting utilization would be 52.16%.
 
 At the starting utilization of 52%, the frozen RTL gives this outline (run 15's floorplan):
 
