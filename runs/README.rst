@@ -224,6 +224,15 @@ design area.
      - 0
      - 0
      - 14,734
+   * - 23
+     - 1b87868, pools one cycle late (credit loop), ``make place NUM_CORES=4``
+     - placement
+     - -126.5 (placement, ideal clocks)
+     - -96.6 (placement)
+     - +12.6 (placement, ideal clocks)
+     - not routed
+     - not routed
+     - 15,069
    * - 24
      - b35bf6f (frozen), ``make place NUM_CORES=2`` at 2f75850 from run 22's global placement, chains end next to their ports
      - placement
@@ -255,5 +264,6 @@ Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rs
 `run 18 <18-clock-layers-and-second-eco.rst>`_, `run 19 <19-split-slow-nets.rst>`_,
 `run 20 <20-clock-leaves-and-gated-branches.rst>`_, `run 21 <21-make-signoff-from-empty.rst>`_,
 `run 22 <22-make-signoff-capture-mending.rst>`_,
+`run 23 <23-credit-loop-recurrence.rst>`_,
 `run 24 <24-scan-chain-ends.rst>`_,
 `run 26 <26-clock-slew-and-port-skew.rst>`_.
