@@ -176,7 +176,7 @@ The chapter Model checks reports what the two Murphi models found. With every fi
 Credit loop pipeline review
 ---------------------------
 
-Run 23 moved the pools' counts and full-width terms one cycle behind the grant. The changed section Credit pools and headroom was reviewed against the requirements alone, and the review worked the cases below through it. None of them changes the RTL of commit 3348fd1 as built, which in the bench's runs grants exactly as the frozen RTL does, cycle for cycle (run 23's record). Each exposed text that could be built wrongly, and the section now states the rule.
+Run 23 moved the pools' counts and full-width terms one cycle behind the grant. The changed section Credit pools and headroom was reviewed against the requirements alone, and the review worked the cases below through it. None of them changes the RTL of commit c39d6a4 as built, which in the bench's runs grants exactly as the frozen RTL does, cycle for cycle (run 23's record). Each exposed text that could be built wrongly, and the section now states the rule.
 
 .. list-table::
    :header-rows: 1

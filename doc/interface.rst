@@ -408,7 +408,7 @@ A write to a cap, reserve or range is checked against the ring registers. It is 
 
 A cap may be set above the pool size, and to 0. To move ranges, a thread's range is first shrunk or moved out of the way, and the other thread's range grown afterwards, because each write is checked on its own.
 
-A ring write to a cap or reserve reaches the core's copy at most 8 ring cycles plus 14 ``clk`` cycles (56.5 ns) after the ring edge that samples it. This worst case is a write that just misses the start of a copy, with one extra cycle in each synchronizer for metastability. Without that extra cycle it is 6 ring cycles plus 11 ``clk`` cycles (42.9 ns). Call the edge at which the copy loads A. A grant that loads at A still uses the old values, no grant loads at A+1 or A+2, and grants from A+3 on use the new values, so the first grant under a new cap or reserve loads at most 8 ring cycles plus 17 ``clk`` cycles (60.0 ns) after the write. Ranges take effect under the range rule below. Reads of ``held``, ``free``, ``occupancy`` and the ``clk``-domain flags return a snapshot that shows every core event more than 12 ring cycles plus 9 ``clk`` cycles (70.6 ns) old. Without the extra synchronizer cycle that figure is 9 ring cycles plus 7 ``clk`` cycles (53.2 ns).
+A ring write to a cap or reserve reaches the core's copy at most 8 ring cycles plus 14 ``clk`` cycles (56.5 ns) after the ring edge that samples it. This worst case is a write that just misses the start of a copy, with one extra cycle in each synchronizer for metastability. Without that extra cycle it is 6 ring cycles plus 11 ``clk`` cycles (42.9 ns). Call the edge at which the copy loads A. A grant that loads at A still uses the old values, no grant loads at A+1 or A+2, and grants from A+3 on use the new values, so the first grant under a new cap or reserve loads at most 8 ring cycles plus 17 ``clk`` cycles (60.0 ns) after the write. Ranges take effect under the range rule below. Reads of ``held``, ``free``, ``occupancy`` and the ``clk``-domain flags return a snapshot that shows every core event more than 12 ring cycles plus 10 ``clk`` cycles (71.8 ns) old, because the held and free counts take a grant one cycle after it. Without the extra synchronizer cycle that figure is 9 ring cycles plus 8 ``clk`` cycles (54.4 ns).
 
 A write to a read-only register changes nothing. A write that is refused, or that goes to an unused or read-only address, does not set the copy pending bit.
 
@@ -431,7 +431,7 @@ Where requests meet
    * - A second ring write before the ``clk`` copy has caught up
      - Accepted and checked against the ring registers as usual. The core receives whatever the ring registers hold when the next copy is taken, so an intermediate value may never reach it. Values reach the core in write order, and every copy is a consistent set.
    * - A ring read and write of one register
-     - The ring handles one packet per slot, so each access sees every earlier write. A read of a snapshot register shows every core event more than 12 ring cycles plus 9 ``clk`` cycles before it.
+     - The ring handles one packet per slot, so each access sees every earlier write. A read of a snapshot register shows every core event more than 12 ring cycles plus 10 ``clk`` cycles before it.
    * - A bypass grant and a bank grant
      - At most one grant is made per cycle, so they never meet in one cycle. A bypass grant is made only for a thread with nothing older queued. Both paths take the same number of edges from grant to output, so dispatch order is grant order.
    * - A rename transfer and a grant of the same thread in one cycle

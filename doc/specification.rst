@@ -278,9 +278,9 @@ The table gives the worst cases, with c for a ``clk`` cycle (1.176 ns) and r for
    * - Ring write of a range to the new ranges in force, with the queues already empty
      - 16c + 8r = 58.8 ns
      -
-   * - Core event to the ring snapshot
-     - 9c + 12r = 70.6 ns
-     - 7c + 9r = 53.2 ns
+   * - Core event to the ring snapshot (held and free counts follow a grant one cycle late)
+     - 10c + 12r = 71.8 ns
+     - 8c + 9r = 54.4 ns
    * - First edge with ``rst_n`` high to the ``clk`` copy loaded
      - 13c + 8r = 55.3 ns
      -
@@ -606,7 +606,7 @@ RTL freeze
 
 The RTL was frozen after commit b35bf6f. The freeze rests on three results. The loop budget's placed timing is met with the fence of run 16. Run 13's sign-off passed the bench, coverage (every line and branch), equivalence, structure and crossings on it. The four mutants that survive cannot be told apart at the ports (section Mutants). A later change to the RTL needs a reason from a report, a review or a failing test.
 
-The RTL has changed once since, in the credit pools only (commits 3348fd1 and 1b87868, run 23). The reason is this line of run 22's sign-off, which the fence of run 16 had not removed because the fence is not in the flow::
+The RTL has changed once since, in the credit pools only (commits c39d6a4 and b07245f, run 23). The reason is this line of run 22's sign-off, which the fence of run 16 had not removed because the fence is not in the flow::
 
     fail setup/func/SS: -0.1889 ns (at least 0), g_pool[4].u_pool.room_cap_sat[1]$_SDFF_PN0_/QN to g_pool[2].u_pool.shared_room[30]$_SDFF_PN0_/D; 1976 of 21589 endpoints miss
 
@@ -751,7 +751,7 @@ The assertions in the RTL are active in every run. The pools compare every headr
 Mutants
 ~~~~~~~
 
-Sign-off's mutant check in run 22, on the RTL that commit b35bf6f last changed, catches 27 of the 30 mutants drawn over all modules and 19 of the 20 drawn in control logic, against bars of 26 and 14. Four survivors remain. None of them changes what a run that this specification allows can see at the ports, on the RTL and on the scan netlist alike:
+Sign-off's mutant check in run 23, on the RTL of commit b07245f, catches 27 of the 30 mutants drawn over all modules and 19 of the 20 drawn in control logic, against bars of 26 and 14. Four survivors remain. None of them changes what a run that this specification allows can see at the ports, on the RTL and on the scan netlist alike:
 
 .. list-table::
    :header-rows: 1
@@ -759,8 +759,8 @@ Sign-off's mutant check in run 22, on the RTL that commit b35bf6f last changed, 
 
    * - Mutant
      - Why it survives
-   * - The ROB pool's saturation of thread 3's shared room at a reload clamps values above 12 to 8, instead of values above 8
-     - The saturated room is compared only with prefix counts of 8 or less, so a stored 9 to 12 gives the same answer as 8, and the next cycle overwrites it.
+   * - The ROB pool's saturation of a shared room clamps values above 12 to 8, instead of values above 8
+     - The saturated room is compared only with prefix counts of 8 or less, so a stored 9 to 12 gives the same answer as 8. The pool forms the next saturated room from its counts, never from this register, so the next cycle overwrites it.
    * - The core tree's shift select is stuck at 1
      - In the RTL every core register is on group 0, whose two branches carry the same clock, roots 1 to 3 have no loads, and the delay steps have no delay. It is a timing fault of the netlist, which the scan shift simulation and sign-off's timing cover.
    * - The clock-gate enable of staging slot 5 fires for counts above 1, instead of above 5

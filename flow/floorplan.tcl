@@ -27,14 +27,14 @@ if {[llength $macros] != 8} {
   error "expected eight register file macros, found [llength $macros]"
 }
 
-# Size a 5:1 core for 52% starting utilization, in whole row pairs and sites
-set utilization 0.52
+# Keep the outline frozen with the RTL: 6,629 sites by 266 rows, the 5:1 core that 52% starting utilization
+# gave the frozen netlist. A later RTL change moves the utilization, not the die.
 set row 0.27
 set site 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {ceil(sqrt($core_area / 5.0) / (2 * $row)) * 2 * $row}]
-set width [expr {ceil($core_area / $height / $site) * $site}]
-puts [format "core %.3f x %.3f um" $width $height]
+set width [expr {6629 * $site}]
+set height [expr {266 * $row}]
+puts [format "core %.3f x %.3f um, starting utilization %.2f%%" $width $height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
 # Leave four rows and twenty sites between die and core for pins
 set margin 1.08

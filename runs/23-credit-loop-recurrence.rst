@@ -55,7 +55,7 @@ specification's section Pool pipeline gives the registers and timing.
 
 The first version registered the grant's thread number in each pool. Synthesis merged those five registers and
 the arbiter's grant register into one flip-flop, which then drove every pool across the strip, and placement read
--172.0 ps from ``g_pool[2].u_pool.pend_tid[1]``. Commit 1b87868 keeps per-thread amounts instead.
+-172.0 ps from ``g_pool[2].u_pool.pend_tid[1]``. Commit b07245f keeps per-thread amounts instead.
 
 Checks
 ------
@@ -74,7 +74,7 @@ resets of the runs. The only differences were 18 ring reads of held and free cou
 
    * - Check
      - Run 22 (b35bf6f)
-     - Run 23 (1b87868)
+     - Run 23 (b07245f)
    * - Bench
      - 16 of 16 items
      - 16 of 16 items, 8.00 per cycle in and out, latency 4 and 5
@@ -154,7 +154,7 @@ What failed or was not checked
   so the floorplan's sizing at 52% gives a core of 359.10 x 71.82 um and a die of 361.26 x 73.98 um, 26,726 um2,
   above the locked goal of 26,650 um2. In the frozen outline of 357.97 x 71.82 um the starting utilization would
   be 52.16%, inside the floorplan check's 51 to 53%. Mapped by an own Yosys run without a delay target, a pool of
-  commit 3348fd1 took 436 um2 against the frozen pool's 464 um2, so the growth most likely comes from the
+  commit c39d6a4 took 436 um2 against the frozen pool's 464 um2, so the growth most likely comes from the
   timing-driven mapping of the longer return and pending-grant sums. This was not traced further.
 * The held and free snapshots read over the ring show a grant one ``clk`` cycle later. The interface
   specification's bound for snapshot age (12 ring cycles plus 9 ``clk`` cycles) becomes 12 plus 10, 71.8 ns.

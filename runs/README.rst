@@ -225,7 +225,7 @@ design area.
      - 0
      - 14,734
    * - 23
-     - 1b87868, pools one cycle late (credit loop), ``make place NUM_CORES=4``
+     - b07245f, pools one cycle late (credit loop), ``make place NUM_CORES=4``
      - placement
      - -126.5 (placement, ideal clocks)
      - -96.6 (placement)
