@@ -92,7 +92,7 @@ Run 22's global route, counted from the guides that cross each cut line on its `
 
 The nets that span more than 40 um are mostly the crossbar buses (1,024 wires at each of cuts 4 and 5 by the
 plan's bound), and cut 5 carries fewer of them than cut 4. What sets cut 5 apart is the clock. The staging and
-bypass registers of every slot have their median x between 195 and 209 um, and the input and output registers
+bypass registers of every slot have their median x between 194 and 209 um, and the input and output registers
 between 177 and 231 um, so cut 5 runs through the middle of the slot registers. Clocks route on M6 and M7
 only, so every horizontal clock wire takes an M6 track, and about 160 of the clock nets across cut 5 belong to
 the slot gates' trees, whose copies each spread over 40 to 70 um across it. The horizontal demand of the
@@ -225,9 +225,9 @@ Detailed route
 --------------
 
 ``make droute`` on 4 threads started at 23:48 from this global route. Its first iteration ended with 51,613
-violations (run 22: 47,370 on 14 threads), and at 00:25 its second iteration began. The routed clock slew and
-port skew on extracted wires are therefore not in this record. The stage writes ``5_2_droute.odb`` and
-``5_2_droute.spef``, from which they can be read once it ends.
+violations (run 22: 47,370 on 14 threads) and its second with 12,133 (run 22: 10,683). At 00:45 it was in its
+third iteration, so the routed clock slew and port skew on extracted wires are not in this record. The stage
+writes ``5_2_droute.odb`` and ``5_2_droute.spef``, from which they can be read once it ends.
 
 Trials that were not kept
 -------------------------
