@@ -226,8 +226,9 @@ Detailed route
 
 ``make droute`` on 4 threads started at 23:48 from this global route. Its first iteration ended with 51,613
 violations (run 22: 47,370 on 14 threads) and its second with 12,133 (run 22: 10,683). At 00:45 it was in its
-third iteration, so the routed clock slew and port skew on extracted wires are not in this record. The stage
-writes ``5_2_droute.odb`` and ``5_2_droute.spef``, from which they can be read once it ends.
+third iteration. It was stopped at about 01:00, because run 27 builds the same tree stage on its own
+placement (with the new chain ends of run 24) and routes it to the end, so the routed clock slew and port skew
+are in run 27's record, not here.
 
 Trials that were not kept
 -------------------------
