@@ -43,23 +43,36 @@ if {[info exists ::env(ECO_ROUTE_ODB)]} {
   exit 0
 }
 
-# Time hold in capture mode in a session of its own, on a database and its parasitics, and write each endpoint
-# between the ring and core trees under the margin with its worst slack at SS or FF. In capture both trees take
-# scan_clk, so the paths from the ring stop into the core, which the functional constraints leave to a bounded
-# crossing, are timed for hold.
-if {[info exists ::env(ECO_CAPTURE_ODB)]} {
-  define_corners ss ff
-  foreach corner {ss ff} {
-    read_libraries [string toupper $corner] $corner
+# Name the pin that a mending buffer goes in front of for a short hold path: the endpoint, or for a path from an
+# input port the first load after the port. A buffer there delays only the port's own paths, whose setup slack
+# the input delay leaves large, while the endpoint can lack it: in run 22 the credit pools' return registers
+# (g_pool[3].u_pool.ret_raw[11], from crd_sch_tid[9]) were left 5.7 ps short at FF in capture for that reason.
+proc mend_pin {path} {
+  set start [[[$path path] start_path] pin]
+  if {[$start is_top_level_port]} {
+    # The path's pins run from the endpoint back to the startpoint
+    set pins [[$path path] pins]
+    set index [lsearch -exact $pins $start]
+    if {$index > 0} { return [get_full_name [lindex $pins [expr {$index - 1}]]] }
   }
+  return [get_full_name [$path pin]]
+}
+
+# Time hold in capture mode in a session of its own, at one corner, on a database and its parasitics, and write
+# each endpoint between the ring and core trees under the margin with its worst slack. In capture both trees
+# take scan_clk, so the paths from the ring stop into the core, which the functional constraints leave to a
+# bounded crossing, are timed for hold. The session reads the parasitics before the constraints and one corner
+# only, as sign-off does, because the constraints pick the port delays' reference register by its clock arrival
+# when they are read. Read the other way round with both corners, run 22's path from scan_in[5] into
+# g_bank[2].u_bank.write_uop[57] came out 3.0 ps long at FF here and 6.1 ps short in sign-off.
+if {[info exists ::env(ECO_CAPTURE_ODB)]} {
+  read_libraries $::env(ECO_CAPTURE_CORNER)
   read_db $::env(ECO_CAPTURE_ODB)
   set_estimate_rc
+  read_spef $::env(ECO_CAPTURE_SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(PROJECT_DIR)/constraints/capture.sdc
   set_propagated_clock [all_clocks]
-  foreach corner {ss ff} {
-    read_spef -corner $corner $::env(ECO_CAPTURE_SPEF)
-  }
   # Only the paths between the trees: within a tree, and from or to a port, capture times the same paths as func,
   # whose own repair below sees them
   set ring {}
@@ -71,80 +84,107 @@ if {[info exists ::env(ECO_CAPTURE_ODB)]} {
   # delays the path between the trees and not the paths inside the core that share its endpoint. Several
   # endpoints behind one such pin take its worst slack.
   set short {}
-  set worst {}
   set endpoints {}
-  foreach corner {ss ff} {
-    dict set worst $corner [sta::worst_slack -min -scene $corner]
-    foreach {from to} [list $ring $core $core $ring] {
-      set launching {}
-      foreach cell $from { dict set launching [get_full_name $cell] 1 }
-      foreach path [find_timing_paths -path_delay min -scenes $corner -from $from -to $to \
-                      -slack_max $::env(ECO_CAPTURE_MARGIN) -group_path_count 100000 -endpoint_path_count 1] {
-        set end [get_full_name [$path pin]]
-        dict set endpoints $end 1
-        # Walk back from the endpoint to the launching register's output; the pin before it is the first load
-        set pins [[$path path] pins]
-        set name $end
-        for {set index 1} {$index < [llength $pins]} {incr index} {
-          set pin [lindex $pins $index]
-          if {[$pin is_top_level_port] || ![dict exists $launching [get_full_name [get_cells -of_objects $pin]]]} continue
-          set name [get_full_name [lindex $pins [expr {$index - 1}]]]
-          break
-        }
-        set slack [expr {[$path slack] * 1e12}]
-        if {![dict exists $short $name] || $slack < [dict get $short $name]} { dict set short $name $slack }
+  set worst [sta::worst_slack -min]
+  foreach {from to} [list $ring $core $core $ring] {
+    set launching {}
+    foreach cell $from { dict set launching [get_full_name $cell] 1 }
+    foreach path [find_timing_paths -path_delay min -from $from -to $to -slack_max $::env(ECO_CAPTURE_MARGIN) \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set end [get_full_name [$path pin]]
+      dict set endpoints $end 1
+      # Walk back from the endpoint to the launching register's output; the pin before it is the first load
+      set pins [[$path path] pins]
+      set name $end
+      for {set index 1} {$index < [llength $pins]} {incr index} {
+        set pin [lindex $pins $index]
+        if {[$pin is_top_level_port] || ![dict exists $launching [get_full_name [get_cells -of_objects $pin]]]} continue
+        set name [get_full_name [lindex $pins [expr {$index - 1}]]]
+        break
       }
+      set slack [expr {[$path slack] * 1e12}]
+      if {![dict exists $short $name] || $slack < [dict get $short $name]} { dict set short $name $slack }
     }
   }
+
+  # On the routed block the other short endpoints are listed too, each by its own pin. Run 22's sign-off read
+  # the path from scan_in[5] 6.1 ps short at FF in capture, while func timed it 3.2 ps long.
+  if {$::env(ECO_CAPTURE_SCOPE) eq "all"} {
+    set tree {}
+    foreach cell $ring { dict set tree [get_full_name $cell] ring }
+    foreach cell $core { dict set tree [get_full_name $cell] core }
+    foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_CAPTURE_MARGIN) -group_path_count 100000 \
+                    -endpoint_path_count 1] {
+      set pin [$path pin]
+      set start [[[$path path] start_path] pin]
+      if {![$start is_top_level_port] && ![$pin is_top_level_port]} {
+        set from [get_full_name [get_cells -of_objects $start]]
+        set to [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $tree $from] && [dict exists $tree $to] && [dict get $tree $from] ne [dict get $tree $to]} continue
+      }
+      dict set endpoints [get_full_name $pin] 1
+      set name [mend_pin $path]
+      set slack [expr {[$path slack] * 1e12}]
+      if {![dict exists $short $name] || $slack < [dict get $short $name]} { dict set short $name $slack }
+    }
+  }
+
   set file [open $::env(ECO_CAPTURE_OUT) w]
   dict for {name slack} $short { puts $file [list $name $slack] }
   close $file
-  set between [expr {[dict size $short] ? "[format %.1f [tcl::mathfunc::min {*}[dict values $short]]] ps" : "no path"}]
-  puts [format "eco: capture hold: %.1f ps at SS, %.1f ps at FF, %s between the trees under the margin, %d endpoints there under %s ps behind %d pins" \
-    [dict get $worst ss] [dict get $worst ff] $between [dict size $endpoints] $::env(ECO_CAPTURE_MARGIN) [dict size $short]]
+  set scope [expr {$::env(ECO_CAPTURE_SCOPE) eq "all" ? "in all" : "between the trees"}]
+  set listed [expr {[dict size $short] ? "[format %.1f [tcl::mathfunc::min {*}[dict values $short]]] ps" : "no path"}]
+  puts [format "eco: capture hold at %s: %.1f ps, %s %s under the margin, %d endpoints there under %s ps behind %d pins" \
+    $::env(ECO_CAPTURE_CORNER) $worst $listed $scope [dict size $endpoints] $::env(ECO_CAPTURE_MARGIN) [dict size $short]]
   exit 0
 }
 
-# Time a database in capture mode in the session above, and return its short endpoints as a dictionary
-proc capture_hold {odb spef margin} {
+# Time a database in capture mode in the session above, once at SS and once at FF, and return its short pins
+# as a dictionary, each with its worst slack
+proc capture_hold {odb spef margin {scope trees}} {
   global build
-  set out $build/reports/eco_capture_short.txt
-  file delete $out
   set command [list openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) [file normalize [info script]]]
   set ::env(ECO_CAPTURE_ODB) $odb
   set ::env(ECO_CAPTURE_SPEF) $spef
   set ::env(ECO_CAPTURE_MARGIN) $margin
-  set ::env(ECO_CAPTURE_OUT) $out
-  exec {*}$command |& tee $build/logs/eco_capture.log >@ stdout
-  unset ::env(ECO_CAPTURE_ODB)
-  if {![file exists $out]} { error "eco: the capture session wrote no list of endpoints" }
+  set ::env(ECO_CAPTURE_SCOPE) $scope
   set short {}
-  set file [open $out]
-  while {[gets $file line] >= 0} {
-    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} { error "eco: unreadable capture line: $line" }
-    dict set short {*}$line
+  foreach corner {SS FF} {
+    set out $build/reports/eco_capture_short_$corner.txt
+    file delete $out
+    set ::env(ECO_CAPTURE_CORNER) $corner
+    set ::env(ECO_CAPTURE_OUT) $out
+    exec {*}$command |& tee $build/logs/eco_capture_$corner.log >@ stdout
+    if {![file exists $out]} { error "eco: the capture session at $corner wrote no list of endpoints" }
+    set file [open $out]
+    while {[gets $file line] >= 0} {
+      if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} { error "eco: unreadable capture line: $line" }
+      lassign $line name slack
+      if {![dict exists $short $name] || $slack < [dict get $short $name]} { dict set short $name $slack }
+    }
+    close $file
   }
-  close $file
+  unset ::env(ECO_CAPTURE_ODB)
   return $short
 }
 
-# Read the slow and fast corners and the routed database
-set sdc $::env(PROJECT_DIR)/constraints/func.sdc
-define_corners ss ff
-foreach corner {ss ff} {
-  read_libraries [string toupper $corner] $corner
-}
-read_db $build/5_2_droute.odb
-set_estimate_rc
-set_dont_use $::env(DONT_USE_CELLS)
-set block [ord::get_db_block]
-
-# Read the constraints on the built tree, then the parasitics that the routing stage extracted
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/5_2_droute.spef
+# Read the slow and fast corners, a routed database, the parasitics extracted from its wires and the functional
+# constraints on the built tree. The parasitics come first, as in sign-off, so that the port delays' reference
+# register is picked on the extracted wires.
+proc load_timed {odb spef} {
+  define_corners ss ff
+  foreach corner {ss ff} {
+    read_libraries [string toupper $corner] $corner
+  }
+  read_db $odb
+  set_estimate_rc
+  set_dont_use $::env(DONT_USE_CELLS)
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+  set_propagated_clock [all_clocks]
 }
 
 # Report design rule violations and worst slack at each corner, hold with scan_en free so that the scan links
@@ -173,6 +213,354 @@ proc report_corners {step} {
     [dict get $figures hold_ss] [dict get $figures hold_ff] [dict get $figures electrical]]
   return $figures
 }
+
+# Record every cell and the pins of every net, to find what a repair touches
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
+proc snapshot {} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set connections {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set connections [$net getName] [net_pins $net]
+  }
+  return [list $cells $connections]
+}
+
+# Track the changes in the global router, with the layers and derating of the global route stage
+proc start_incremental_route {} {
+  set_routing_layers -signal M2-M7 -clock M6-M7
+  set_global_routing_layer_adjustment M2-M7 0.15
+  global_route -start_incremental
+}
+
+# Mending buffers are sized by one BUFx2's delay at FF on estimated wires
+set mend_step 12
+set mend_buffer BUFx2_ASAP7_75t_R
+
+# Return how many mending buffers a pin takes for its hold slack against a target, or why it takes none: a port,
+# the clock network, or too little setup slack for one buffer. A buffer goes only where every setup check at the
+# pin keeps 50 ps after it, at twice a buffer's FF delay.
+proc mend_count {name slack target} {
+  global mend_step
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { return port }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[$inst isDoNotTouch] || [regexp {^u_(core|ring)_(shift_roots|clock_mux)} [$inst getName]]} {
+    return "clock network"
+  }
+  set count [expr {min(4, int(ceil(($target - $slack) / $mend_step)))}]
+  set setup [get_property $pin slack_max]
+  if {[string is double -strict $setup] && $setup < 1e6} {
+    set count [expr {min($count, int(floor(($setup - 50) / (2 * $mend_step))))}]
+  }
+  if {$count < 1} { return setup }
+  return $count
+}
+
+# Insert the buffers that mend_count gave each pin, once every pin is sized, since a timing query after each
+# change would time the block again. Returns how many were inserted.
+proc insert_mending {counts prefix} {
+  global mend_buffer
+  set inserted 0
+  dict for {name count} $counts {
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      insert_buffer -buffer_cell $mend_buffer -load_pins [get_pins $name] -buffer_name $prefix \
+        -net_name ${prefix}_net
+      incr inserted
+    }
+  }
+  return $inserted
+}
+
+# Compare a cell's routing geometry with another master's, leaving out the Vt implant layers
+proc footprint {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} continue
+    lappend shapes OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  return $shapes
+}
+
+# Legalize new and resized cells only. Every other cell is locked in place, a Vt swap included. Returns the
+# cells swapped in place.
+proc legalize {cells} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set locked {}
+  set swapped {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set old_master [lindex [dict get $cells $name] 0]
+    set master [$inst getMaster]
+    if {$old_master ne [$master getName]} {
+      if {[footprint [$db findMaster $old_master]] ne [footprint $master]} continue
+      dict set swapped $name 1
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  global_connect
+  return $swapped
+}
+
+# Return the nets whose pins changed, appeared or moved. A Vt swap at the same place changes none.
+proc touched_nets {cells connections swapped} {
+  set block [ord::get_db_block]
+  set added 0
+  set added_area 0.0
+  set changed 0
+  set dbu [$block getDbUnitsPerMicron]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {![dict exists $cells $name]} {
+      incr added
+      set added_area [expr {$added_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    } else {
+      lassign [dict get $cells $name] old_master old_location
+      if {$old_location eq [$inst getLocation]} {
+        if {$old_master eq [$master getName] || [dict exists $swapped $name]} continue
+      }
+      incr changed
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+      dict set touched $name 1
+    }
+  }
+  set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
+  puts [format "eco: %d cells added (%.1f um2), %d Vt swapped in place, %d resized or moved, %d removed, %d nets to reroute" \
+    $added $added_area [dict size $swapped] $changed $removed [dict size $touched]]
+  return [dict keys $touched]
+}
+
+# Return the nets whose wire has a vertex on one of the net's pin shapes, on the shape's layer, exactly on a
+# gcell line. The detailed route splits a wire where a worker's box ends, and on the long M2 pins of SDFHx1
+# (SE is 1.02 um, SI 0.12 um) such a split can fall past the pin's last access point, as on run 22's
+# u_read_xbar.g_output_slot[7].slot_output_uop[50]/SE (split at x = 236.550 um, last access point at 236.529 um).
+# A later route whose worker box starts on that line finds the pin joined to a wire inside its box but none of
+# the pin's access points there, and stops with DRT-1231.
+proc stub_nets {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set lines_x {}
+  set lines_y {}
+  foreach x [$grid getGridX] { dict set lines_x $x 1 }
+  foreach y [$grid getGridY] { dict set lines_y $y 1 }
+  set decoder [odb::dbWireDecoder]
+  set stubs {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+
+    # Collect the wire's vertices on gcell lines, by layer
+    set points {}
+    set layer ""
+    $decoder begin [$net getWire]
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$code == $odb::dbWireDecoder_PATH || $code == $odb::dbWireDecoder_JUNCTION || $code == $odb::dbWireDecoder_SHORT} {
+        set layer [[$decoder getLayer] getName]
+      } elseif {$code == $odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+        if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} { lappend points [list $layer $x $y] }
+      }
+    }
+    if {![llength $points]} continue
+
+    # Look for one on a pin shape of the net
+    set found 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] origin_x origin_y
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set orient [$inst getOrient]
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] eq "NULL"} continue
+          set shape_layer [[$box getTechLayer] getName]
+          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+          if {$orient in {MY R180}} { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+          if {$orient in {MX R180}} { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+          foreach point $points {
+            lassign $point layer x y
+            if {$layer ne $shape_layer} continue
+            if {$x >= $origin_x + $x0 && $x <= $origin_x + $x1 && $y >= $origin_y + $y0 && $y <= $origin_y + $y1} {
+              set found 1
+            }
+          }
+        }
+      }
+    }
+    if {$found} { lappend stubs [$net getName] }
+  }
+  return $stubs
+}
+
+# Route the changes in a fresh session, after taking the wires off the touched nets, so that the router builds
+# them again on the new guides, and off the nets that would stop it with DRT-1231 (stub_nets above). If the
+# router still stops with DRT-1231, the wires of the named pins' cells are taken off too and a new session
+# routes again, up to five times, before every signal wire is taken off and the whole block is routed on the
+# kept guides. A retry in the same session keeps the markers of the stopped pass and counts them to the end,
+# which gave run 10's 5,841 violations on a clean database.
+proc route_changes {touched log_name} {
+  global build
+  set block [ord::get_db_block]
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  set stubs [stub_nets]
+  foreach name $stubs { odb::dbWire_destroy [[$block findNet $name] getWire] }
+  puts "eco: [llength $stubs] untouched nets split on a pin at a gcell line, rerouted as well: [join $stubs { }]"
+  global_route -end_incremental
+
+  set route_odb $build/6_1_eco.route.odb
+  set route_log $build/logs/$log_name.log
+  set route_command [list openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) [file normalize [info script]]]
+  set ::env(ECO_ROUTE_ODB) $route_odb
+  set routed 0
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    write_db $route_odb
+    puts "eco: routing, attempt $attempt"
+    set start [clock seconds]
+    set failed [catch {exec {*}$route_command |& tee $route_log >@ stdout}]
+    puts [format "eco: route session %d took %.1f min" $attempt [expr {([clock seconds] - $start) / 60.0}]]
+    if {!$failed} {
+      set routed 1
+      break
+    }
+    # One pass can name several pins (run 19's first session named two, the second of which then stopped
+    # the next session too), so every pin named is taken, with the wires of all its cell's signal nets
+    set pins {}
+    set log [open $route_log]
+    foreach line [split [read $log] "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $line -> inst_name pin_name]} {
+        dict set pins $inst_name/$pin_name [list $inst_name $pin_name]
+      }
+    }
+    close $log
+    if {![dict size $pins]} { error "eco: detailed route stopped, and $route_log names no pin without access point" }
+    dict for {name pin} $pins {
+      lassign $pin inst_name pin_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} { error "eco: no pin $inst_name/$pin_name" }
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $pin_name} continue
+        lappend nets [$net getName]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+      puts "eco: attempt $attempt stopped on $inst_name/$pin_name, rerouting its cell's nets [join $nets { }] as well"
+    }
+  }
+  if {!$routed} {
+    puts "eco: routing every signal net again"
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+    }
+    write_db $route_odb
+    set start [clock seconds]
+    exec {*}$route_command |& tee $route_log >@ stdout
+    puts [format "eco: route session of the whole block took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+  }
+  file delete $route_odb
+  unset ::env(ECO_ROUTE_ODB)
+}
+
+# Mend hold once more, on the routed block's extracted wires, in a session of its own that reads the routed
+# database and routes only what it changes. The mending rounds of the first pass time their new nets on
+# estimated wires, and the routed buffers come out faster: in run 22 the scan link into
+# u_arbiter.g_window[1].u_window.entry[73] read above 15 ps there and -5.35 ps at FF once routed, its one
+# buffer having 14.2 ps of routed delay. Pins are listed under 10 ps at SS or FF, in func with scan_en free
+# (which covers the shift links too) and in capture over all paths. The margin covers what the second route
+# can still move: a buffer's routed delay against the 12 ps it is sized by (2.2 ps each, two at most here), a
+# rerouted net beside it, and the difference between this timing and sign-off's, which read run 22's worst
+# func endpoint 0.05 ps and its capture endpoint 0.8 ps worse than the ECO did.
+if {[info exists ::env(ECO_MEND_ODB)]} {
+  set routed_margin 10
+  load_timed $::env(ECO_MEND_ODB) $::env(ECO_MEND_SPEF)
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+  set capture_short [capture_hold $::env(ECO_MEND_ODB) $::env(ECO_MEND_SPEF) $routed_margin all]
+
+  # List the functional endpoints under the margin, then size every listed pin by its worst slack
+  unset_case_analysis [get_ports scan_en]
+  set short $capture_short
+  set functional {}
+  foreach corner {ss ff} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $routed_margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set name [mend_pin $path]
+      set slack [expr {[$path slack] * 1e12}]
+      if {![dict exists $short $name] || $slack < [dict get $short $name]} { dict set short $name $slack }
+      dict set functional [get_full_name [$path pin]] 1
+    }
+  }
+  set counts {}
+  set skipped {}
+  dict for {name slack} $short {
+    set count [mend_count $name $slack $routed_margin]
+    if {[string is integer -strict $count]} { dict set counts $name $count } else { dict set skipped $name $count }
+  }
+  dict for {name reason} $skipped { puts "eco: routed hold not mended at $name ($reason)" }
+  if {![dict size $counts]} {
+    puts "eco: no pin under $routed_margin ps on the routed wires, the routed database is kept"
+    exit 0
+  }
+
+  lassign [snapshot] cells connections
+  start_incremental_route
+  set inserted [insert_mending $counts eco_hold]
+  set_case_analysis 0 [get_ports scan_en]
+  puts [format "eco: routed hold mending, %d functional endpoints and %d capture pins under %d ps, %d pins mended, %d buffers added" \
+    [dict size $functional] [dict size $capture_short] $routed_margin [dict size $counts] $inserted]
+  set swapped [legalize $cells]
+  route_changes [touched_nets $cells $connections $swapped] eco_mend_route
+
+  # Report timing on the new wires
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build/6_1_eco.spef
+  }
+  report_corners mended
+  capture_hold $build/6_1_eco.part.odb $build/6_1_eco.spef 0 all
+  exit 0
+}
+
+# Read the routed database with the parasitics that the routing stage extracted
+load_timed $build/5_2_droute.odb $build/5_2_droute.spef
+set block [ord::get_db_block]
 set before [report_corners before]
 
 # Find the endpoints short of hold in capture mode, on the routed wires, with the same margin as in func
@@ -193,27 +581,8 @@ if {!$violating} {
   exit 0
 }
 
-# Record every cell and the pins of every net, to find what the repair touches
-set cells {}
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
-  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-  return [lsort $pins]
-}
-set connections {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set connections [$net getName] [net_pins $net]
-}
-
-# Track the changes in the global router, with the layers and derating of the global route stage
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.15
-global_route -start_incremental
+lassign [snapshot] cells connections
+start_incremental_route
 
 # Estimate the nets that the repair changes, while every other net keeps its extracted parasitics. Without a
 # source the resizer gives a new net no wire at all (EST-0027), as in run 10. Once the design is no longer fully
@@ -300,43 +669,13 @@ foreach inst $clock_cells { $inst setDoNotTouch 0 }
 # pin keep 50 ps after it, at twice a buffer's FF delay, as in the mending below. The buffers go in front of the
 # first load after the launching register, which the capture session names. The shortfall comes from the routed
 # database before any repair, and the functional repair adds no delay that it would count twice.
-set mend_step 12
-set mend_buffer BUFx2_ASAP7_75t_R
-
-# Return how many mending buffers a pin takes for its hold slack, or why it takes none: a port, the clock
-# network, or too little setup slack for one buffer
-proc mend_count {name slack} {
-  global mend_target mend_step
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} { return port }
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  if {[$inst isDoNotTouch] || [regexp {^u_(core|ring)_(shift_roots|clock_mux)} [$inst getName]]} {
-    return "clock network"
-  }
-  set count [expr {min(4, int(ceil(($mend_target - $slack) / $mend_step)))}]
-  set setup [get_property $pin slack_max]
-  if {[string is double -strict $setup] && $setup < 1e6} {
-    set count [expr {min($count, int(floor(($setup - 50) / (2 * $mend_step))))}]
-  }
-  if {$count < 1} { return setup }
-  return $count
-}
-
-set capture_buffers 0
 set capture_skipped {}
 set capture_counts {}
 dict for {name slack} $capture_short {
-  set count [mend_count $name $slack]
+  set count [mend_count $name $slack $mend_target]
   if {[string is integer -strict $count]} { dict set capture_counts $name $count } else { dict set capture_skipped $name $count }
 }
-# Insert once every pin is sized, since a timing query after each change would time the block again
-dict for {name count} $capture_counts {
-  for {set buffer 0} {$buffer < $count} {incr buffer} {
-    insert_buffer -buffer_cell $mend_buffer -load_pins [get_pins $name] -buffer_name eco_capture$capture_buffers \
-      -net_name eco_capture_net$capture_buffers
-    incr capture_buffers
-  }
-}
+set capture_buffers [insert_mending $capture_counts eco_capture]
 dict for {name reason} $capture_skipped { puts "eco: capture hold not mended at $name ($reason)" }
 puts "eco: capture hold mending, [dict size $capture_short] pins under $mend_target ps, $capture_buffers buffers added"
 
@@ -376,22 +715,14 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set counts {}
   dict for {name slack} $short {
-    set count [mend_count $name $slack]
+    set count [mend_count $name $slack $mend_target]
     if {![string is integer -strict $count]} { dict set mend_skipped $name $count; continue }
     dict unset mend_skipped $name
     dict set counts $name $count
   }
 
-  # Insert once every pin is sized, since a timing query after each change would time the block again
-  set inserted 0
-  dict for {name count} $counts {
-    for {set buffer 0} {$buffer < $count} {incr buffer} {
-      insert_buffer -buffer_cell $mend_buffer -load_pins [get_pins $name] \
-        -buffer_name eco_hold$mended -net_name eco_hold_net$mended
-      incr mended
-      incr inserted
-    }
-  }
+  set inserted [insert_mending $counts eco_hold]
+  incr mended $inserted
   puts [format "eco: hold mending round %d, %d endpoints under %d ps, %d buffers added" $round [dict size $short] \
     $mend_target $inserted]
   if {$inserted == 0} break
@@ -425,147 +756,21 @@ foreach name $wide {
 }
 puts "eco: [llength $wide] nets of more than 32 loads behind new drivers split, [expr {$split_buffers - $before_split}] buffers"
 
-# Compare a cell's routing geometry with another master's, leaving out the Vt implant layers
-proc footprint {master} {
-  set shapes [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    }
-  }
-  foreach box [$master getObstructions] {
-    set layer [$box getTechLayer]
-    if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} continue
-    lappend shapes OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }
-  return $shapes
-}
 
-# Legalize new and resized cells only. Every other cell is locked in place, a Vt swap included.
-set db [ord::get_db]
-set locked {}
-set swapped {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  set old_master [lindex [dict get $cells $name] 0]
-  set master [$inst getMaster]
-  if {$old_master ne [$master getName]} {
-    if {[footprint [$db findMaster $old_master]] ne [footprint $master]} continue
-    dict set swapped $name 1
-  }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-global_connect
-
-# Find the nets whose pins changed, appeared or moved. A Vt swap at the same place changes none.
-set added 0
-set added_area 0.0
-set changed 0
-set dbu [$block getDbUnitsPerMicron]
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [$inst getMaster]
-  if {![dict exists $cells $name]} {
-    incr added
-    set added_area [expr {$added_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  } else {
-    lassign [dict get $cells $name] old_master old_location
-    if {$old_location eq [$inst getLocation]} {
-      if {$old_master eq [$master getName] || [dict exists $swapped $name]} continue
-    }
-    incr changed
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-    dict set touched $name 1
-  }
-}
-set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
-puts [format "eco: %d cells added (%.1f um2), %d Vt swapped in place, %d resized or moved, %d removed, %d nets to reroute" \
-  $added $added_area [dict size $swapped] $changed $removed [dict size $touched]]
-
-# Take the wires off the touched nets, so that the router builds them again on the new guides
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
-
-# Route the changes in a fresh session. The router can stop with DRT-1231, a pin without access points, when
-# one of its passes rips up a net that the ECO never touched (runs 08 and 10). A retry in the same session
-# keeps the markers of the stopped pass and counts them to the end, which gave run 10's 5,841 violations on a
-# clean database. So the wires of the named pins' cells are taken off too and a new session routes again, up to
-# five times, before every signal wire is taken off and the whole block is routed on the kept guides.
-set route_odb $build/6_1_eco.route.odb
-set route_log $build/logs/eco_route.log
-set route_command [list openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) [file normalize [info script]]]
-set ::env(ECO_ROUTE_ODB) $route_odb
-set routed 0
-for {set attempt 1} {$attempt <= 5} {incr attempt} {
-  write_db $route_odb
-  puts "eco: routing, attempt $attempt"
-  if {![catch {exec {*}$route_command |& tee $route_log >@ stdout}]} {
-    set routed 1
-    break
-  }
-  # One pass can name several pins (run 19's first session named two, the second of which then stopped
-  # the next session too), so every pin named is taken, with the wires of all its cell's signal nets
-  set pins {}
-  set log [open $route_log]
-  foreach line [split [read $log] "\n"] {
-    if {[regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $line -> inst_name pin_name]} {
-      dict set pins $inst_name/$pin_name [list $inst_name $pin_name]
-    }
-  }
-  close $log
-  if {![dict size $pins]} { error "eco: detailed route stopped, and $route_log names no pin without access point" }
-  dict for {name pin} $pins {
-    lassign $pin inst_name pin_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} { error "eco: no pin $inst_name/$pin_name" }
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $pin_name} continue
-      lappend nets [$net getName]
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "eco: attempt $attempt stopped on $inst_name/$pin_name, rerouting its cell's nets [join $nets { }] as well"
-  }
-}
-if {!$routed} {
-  puts "eco: routing every signal net again"
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-  }
-  write_db $route_odb
-  exec {*}$route_command |& tee $route_log >@ stdout
-}
-file delete $route_odb
-unset ::env(ECO_ROUTE_ODB)
+set swapped [legalize $cells]
+route_changes [touched_nets $cells $connections $swapped] eco_route
 
 # Report timing on the new wires
 foreach corner {ss ff} {
   read_spef -corner $corner $build/6_1_eco.spef
 }
 report_corners after
-capture_hold $build/6_1_eco.part.odb $build/6_1_eco.spef 0
+
+# Mend hold on the extracted wires in a session that reads the routed database
+set ::env(ECO_MEND_ODB) $build/6_1_eco.part.odb
+set ::env(ECO_MEND_SPEF) $build/6_1_eco.spef
+exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) [file normalize [info script]] \
+  |& tee $build/logs/eco_mend.log >@ stdout
+unset ::env(ECO_MEND_ODB)
 file rename -force $build/6_1_eco.part.odb $build/6_1_eco.odb
 puts "saved $build/6_1_eco.odb"
