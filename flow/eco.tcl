@@ -58,21 +58,31 @@ proc mend_pin {path} {
   return [get_full_name [$path pin]]
 }
 
-# Time hold in capture mode in a session of its own, at one corner, on a database and its parasitics, and write
-# each endpoint between the ring and core trees under the margin with its worst slack. In capture both trees
-# take scan_clk, so the paths from the ring stop into the core, which the functional constraints leave to a
-# bounded crossing, are timed for hold. The session reads the parasitics before the constraints and one corner
-# only, as sign-off does, because the constraints pick the port delays' reference register by its clock arrival
-# when they are read. Read the other way round with both corners, run 22's path from scan_in[5] into
-# g_bank[2].u_bank.write_uop[57] came out 3.0 ps long at FF here and 6.1 ps short in sign-off.
-if {[info exists ::env(ECO_CAPTURE_ODB)]} {
-  read_libraries $::env(ECO_CAPTURE_CORNER)
-  read_db $::env(ECO_CAPTURE_ODB)
+# Time hold in one mode (func or capture) in a session of its own, at one corner, on a database and its
+# parasitics, and write each pin under the margin with its worst slack. The session reads the parasitics before
+# the constraints and one corner only, as sign-off does, because the constraints pick the port delays' reference
+# register by its clock arrival when they are read. Read the other way round with both corners, run 22's path
+# from scan_in[5] into g_bank[2].u_bank.write_uop[57] came out 3.0 ps long at FF in capture here and 6.1 ps short
+# in sign-off, and the path from crd_sch_tid[9] into g_pool[3].u_pool.ret_raw[11] 8.6 ps long in func against
+# sign-off's 4.4 ps short. In capture both trees take scan_clk, so the paths from the ring stop into the core,
+# which the functional constraints leave to a bounded crossing, are timed for hold.
+if {[info exists ::env(ECO_HOLD_ODB)]} {
+  set mode $::env(ECO_HOLD_MODE)
+  read_libraries $::env(ECO_HOLD_CORNER)
+  read_db $::env(ECO_HOLD_ODB)
   set_estimate_rc
-  read_spef $::env(ECO_CAPTURE_SPEF)
+  read_spef $::env(ECO_HOLD_SPEF)
   set ::clock_tree_built 1
-  read_sdc $::env(PROJECT_DIR)/constraints/capture.sdc
+  read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
   set_propagated_clock [all_clocks]
+
+  # Free scan_en in func, timed from the mean register arrival as in the repair below, so that the scan links,
+  # which shift mode times alike, count too
+  if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+  }
+
   # Only the paths between the trees: within a tree, and from or to a port, capture times the same paths as func,
   # whose own repair below sees them
   set ring {}
@@ -89,7 +99,7 @@ if {[info exists ::env(ECO_CAPTURE_ODB)]} {
   foreach {from to} [list $ring $core $core $ring] {
     set launching {}
     foreach cell $from { dict set launching [get_full_name $cell] 1 }
-    foreach path [find_timing_paths -path_delay min -from $from -to $to -slack_max $::env(ECO_CAPTURE_MARGIN) \
+    foreach path [find_timing_paths -path_delay min -from $from -to $to -slack_max $::env(ECO_HOLD_MARGIN) \
                     -group_path_count 100000 -endpoint_path_count 1] {
       set end [get_full_name [$path pin]]
       dict set endpoints $end 1
@@ -103,17 +113,17 @@ if {[info exists ::env(ECO_CAPTURE_ODB)]} {
         break
       }
       set slack [expr {[$path slack] * 1e12}]
-      if {![dict exists $short $name] || $slack < [dict get $short $name]} { dict set short $name $slack }
+      if {![dict exists $short $name] || $slack < [lindex [dict get $short $name] 0]} { dict set short $name [list $slack $end] }
     }
   }
 
   # On the routed block the other short endpoints are listed too, each by its own pin. Run 22's sign-off read
   # the path from scan_in[5] 6.1 ps short at FF in capture, while func timed it 3.2 ps long.
-  if {$::env(ECO_CAPTURE_SCOPE) eq "all"} {
+  if {$::env(ECO_HOLD_SCOPE) eq "all"} {
     set tree {}
     foreach cell $ring { dict set tree [get_full_name $cell] ring }
     foreach cell $core { dict set tree [get_full_name $cell] core }
-    foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_CAPTURE_MARGIN) -group_path_count 100000 \
+    foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 100000 \
                     -endpoint_path_count 1] {
       set pin [$path pin]
       set start [[[$path path] start_path] pin]
@@ -122,49 +132,51 @@ if {[info exists ::env(ECO_CAPTURE_ODB)]} {
         set to [get_full_name [get_cells -of_objects $pin]]
         if {[dict exists $tree $from] && [dict exists $tree $to] && [dict get $tree $from] ne [dict get $tree $to]} continue
       }
-      dict set endpoints [get_full_name $pin] 1
+      set end [get_full_name $pin]
+      dict set endpoints $end 1
       set name [mend_pin $path]
       set slack [expr {[$path slack] * 1e12}]
-      if {![dict exists $short $name] || $slack < [dict get $short $name]} { dict set short $name $slack }
+      if {![dict exists $short $name] || $slack < [lindex [dict get $short $name] 0]} { dict set short $name [list $slack $end] }
     }
   }
 
-  set file [open $::env(ECO_CAPTURE_OUT) w]
-  dict for {name slack} $short { puts $file [list $name $slack] }
+  set file [open $::env(ECO_HOLD_OUT) w]
+  dict for {name entry} $short { puts $file [list $name {*}$entry] }
   close $file
-  set scope [expr {$::env(ECO_CAPTURE_SCOPE) eq "all" ? "in all" : "between the trees"}]
-  set listed [expr {[dict size $short] ? "[format %.1f [tcl::mathfunc::min {*}[dict values $short]]] ps" : "no path"}]
-  puts [format "eco: capture hold at %s: %.1f ps, %s %s under the margin, %d endpoints there under %s ps behind %d pins" \
-    $::env(ECO_CAPTURE_CORNER) $worst $listed $scope [dict size $endpoints] $::env(ECO_CAPTURE_MARGIN) [dict size $short]]
+  set scope [expr {$::env(ECO_HOLD_SCOPE) eq "all" ? "in all" : "between the trees"}]
+  set listed [expr {[dict size $short] ? "[format %.1f [tcl::mathfunc::min {*}[lmap entry [dict values $short] {lindex $entry 0}]]] ps" : "no path"}]
+  puts [format "eco: %s hold at %s: %.1f ps, %s %s under the margin, %d endpoints there under %s ps behind %d pins" \
+    $mode $::env(ECO_HOLD_CORNER) $worst $listed $scope [dict size $endpoints] $::env(ECO_HOLD_MARGIN) [dict size $short]]
   exit 0
 }
 
-# Time a database in capture mode in the session above, once at SS and once at FF, and return its short pins
-# as a dictionary, each with its worst slack
-proc capture_hold {odb spef margin {scope trees}} {
+# Time a database in one mode in the session above, once at SS and once at FF, and return its short pins as a
+# dictionary, each with its worst slack and that path's endpoint
+proc mode_hold {mode odb spef margin {scope trees}} {
   global build
   set command [list openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) [file normalize [info script]]]
-  set ::env(ECO_CAPTURE_ODB) $odb
-  set ::env(ECO_CAPTURE_SPEF) $spef
-  set ::env(ECO_CAPTURE_MARGIN) $margin
-  set ::env(ECO_CAPTURE_SCOPE) $scope
+  set ::env(ECO_HOLD_MODE) $mode
+  set ::env(ECO_HOLD_ODB) $odb
+  set ::env(ECO_HOLD_SPEF) $spef
+  set ::env(ECO_HOLD_MARGIN) $margin
+  set ::env(ECO_HOLD_SCOPE) $scope
   set short {}
   foreach corner {SS FF} {
-    set out $build/reports/eco_capture_short_$corner.txt
+    set out $build/reports/eco_${mode}_short_$corner.txt
     file delete $out
-    set ::env(ECO_CAPTURE_CORNER) $corner
-    set ::env(ECO_CAPTURE_OUT) $out
-    exec {*}$command |& tee $build/logs/eco_capture_$corner.log >@ stdout
-    if {![file exists $out]} { error "eco: the capture session at $corner wrote no list of endpoints" }
+    set ::env(ECO_HOLD_CORNER) $corner
+    set ::env(ECO_HOLD_OUT) $out
+    exec {*}$command |& tee $build/logs/eco_${mode}_$corner.log >@ stdout
+    if {![file exists $out]} { error "eco: the $mode session at $corner wrote no list of pins" }
     set file [open $out]
     while {[gets $file line] >= 0} {
-      if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} { error "eco: unreadable capture line: $line" }
-      lassign $line name slack
-      if {![dict exists $short $name] || $slack < [dict get $short $name]} { dict set short $name $slack }
+      if {[llength $line] != 3 || ![string is double -strict [lindex $line 1]]} { error "eco: unreadable $mode line: $line" }
+      lassign $line name slack end
+      if {![dict exists $short $name] || $slack < [lindex [dict get $short $name] 0]} { dict set short $name [list $slack $end] }
     }
     close $file
   }
-  unset ::env(ECO_CAPTURE_ODB)
+  unset ::env(ECO_HOLD_ODB)
   return $short
 }
 
@@ -248,8 +260,8 @@ set mend_buffer BUFx2_ASAP7_75t_R
 
 # Return how many mending buffers a pin takes for its hold slack against a target, or why it takes none: a port,
 # the clock network, or too little setup slack for one buffer. A buffer goes only where every setup check at the
-# pin keeps 50 ps after it, at twice a buffer's FF delay.
-proc mend_count {name slack target} {
+# pin keeps the guard (50 ps unless given) after it, at twice a buffer's FF delay.
+proc mend_count {name slack target {guard 50}} {
   global mend_step
   set pin [get_pins -quiet $name]
   if {$pin eq ""} { return port }
@@ -260,7 +272,7 @@ proc mend_count {name slack target} {
   set count [expr {min(4, int(ceil(($target - $slack) / $mend_step)))}]
   set setup [get_property $pin slack_max]
   if {[string is double -strict $setup] && $setup < 1e6} {
-    set count [expr {min($count, int(floor(($setup - 50) / (2 * $mend_step))))}]
+    set count [expr {min($count, int(floor(($setup - $guard) / (2 * $mend_step))))}]
   }
   if {$count < 1} { return setup }
   return $count
@@ -505,34 +517,42 @@ proc route_changes {touched log_name} {
 # estimated wires, and the routed buffers come out faster: in run 22 the scan link into
 # u_arbiter.g_window[1].u_window.entry[73] read above 15 ps there and -5.35 ps at FF once routed, its one
 # buffer having 14.2 ps of routed delay. Pins are listed under 10 ps at SS or FF, in func with scan_en free
-# (which covers the shift links too) and in capture over all paths. The margin covers what the second route
-# can still move: a buffer's routed delay against the 12 ps it is sized by (2.2 ps each, two at most here), a
-# rerouted net beside it, and the difference between this timing and sign-off's, which read run 22's worst
-# func endpoint 0.05 ps and its capture endpoint 0.8 ps worse than the ECO did.
+# (which covers the shift links too) and in capture, each mode and corner timed as sign-off times it. The
+# margin covers what the second route can still move: a buffer's routed delay against the 12 ps it is sized
+# by (2.2 ps each, two at most here) and the nets rerouted beside it. Timed so, run 22's worst endpoints read
+# as in sign-off (-6.1 ps in capture and -5.3 ps in func at FF).
 if {[info exists ::env(ECO_MEND_ODB)]} {
   set routed_margin 10
+  set functional [mode_hold func $::env(ECO_MEND_ODB) $::env(ECO_MEND_SPEF) $routed_margin all]
+  set capture [mode_hold capture $::env(ECO_MEND_ODB) $::env(ECO_MEND_SPEF) $routed_margin all]
+  set short $functional
+  dict for {name entry} $capture {
+    if {![dict exists $short $name] || [lindex $entry 0] < [lindex [dict get $short $name] 0]} { dict set short $name $entry }
+  }
+
+  # Size every listed pin by its worst slack, against the setup slack of the functional timing with scan_en free.
+  # The guard is 25 ps here, since each buffer sits beside its pin on a short new net and only its own delay at
+  # SS is unknown (up to 39 ps seen on a loaded BUFx2, against the 24 ps assumed). Where a port's first load
+  # lacks the setup slack, the buffer goes in front of the endpoint instead: the credit pools' return registers
+  # read 7.2 ps of setup through crd_sq_tid[5]'s input buffer and 71.4 ps at g_pool[2].u_pool.ret_raw[11].
+  set routed_guard 25
   load_timed $::env(ECO_MEND_ODB) $::env(ECO_MEND_SPEF)
   set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
-  set capture_short [capture_hold $::env(ECO_MEND_ODB) $::env(ECO_MEND_SPEF) $routed_margin all]
-
-  # List the functional endpoints under the margin, then size every listed pin by its worst slack
   unset_case_analysis [get_ports scan_en]
-  set short $capture_short
-  set functional {}
-  foreach corner {ss ff} {
-    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $routed_margin \
-                    -group_path_count 100000 -endpoint_path_count 1] {
-      set name [mend_pin $path]
-      set slack [expr {[$path slack] * 1e12}]
-      if {![dict exists $short $name] || $slack < [dict get $short $name]} { dict set short $name $slack }
-      dict set functional [get_full_name [$path pin]] 1
-    }
-  }
   set counts {}
   set skipped {}
-  dict for {name slack} $short {
-    set count [mend_count $name $slack $routed_margin]
-    if {[string is integer -strict $count]} { dict set counts $name $count } else { dict set skipped $name $count }
+  dict for {name entry} $short {
+    lassign $entry slack end
+    set count [mend_count $name $slack $routed_margin $routed_guard]
+    if {$count eq "setup" && $end ne $name} {
+      set name $end
+      set count [mend_count $name $slack $routed_margin $routed_guard]
+    }
+    if {![string is integer -strict $count]} {
+      dict set skipped $name $count
+    } elseif {![dict exists $counts $name] || $count > [dict get $counts $name]} {
+      dict set counts $name $count
+    }
   }
   dict for {name reason} $skipped { puts "eco: routed hold not mended at $name ($reason)" }
   if {![dict size $counts]} {
@@ -544,8 +564,8 @@ if {[info exists ::env(ECO_MEND_ODB)]} {
   start_incremental_route
   set inserted [insert_mending $counts eco_hold]
   set_case_analysis 0 [get_ports scan_en]
-  puts [format "eco: routed hold mending, %d functional endpoints and %d capture pins under %d ps, %d pins mended, %d buffers added" \
-    [dict size $functional] [dict size $capture_short] $routed_margin [dict size $counts] $inserted]
+  puts [format "eco: routed hold mending, %d functional and %d capture pins under %d ps, %d pins mended, %d buffers added" \
+    [dict size $functional] [dict size $capture] $routed_margin [dict size $counts] $inserted]
   set swapped [legalize $cells]
   route_changes [touched_nets $cells $connections $swapped] eco_mend_route
 
@@ -554,7 +574,8 @@ if {[info exists ::env(ECO_MEND_ODB)]} {
     read_spef -corner $corner $build/6_1_eco.spef
   }
   report_corners mended
-  capture_hold $build/6_1_eco.part.odb $build/6_1_eco.spef 0 all
+  mode_hold func $build/6_1_eco.part.odb $build/6_1_eco.spef 0 all
+  mode_hold capture $build/6_1_eco.part.odb $build/6_1_eco.spef 0 all
   exit 0
 }
 
@@ -565,7 +586,7 @@ set before [report_corners before]
 
 # Find the endpoints short of hold in capture mode, on the routed wires, with the same margin as in func
 set mend_target 15
-set capture_short [capture_hold $build/5_2_droute.odb $build/5_2_droute.spef $mend_target]
+set capture_short [mode_hold capture $build/5_2_droute.odb $build/5_2_droute.spef $mend_target]
 
 # Decide whether anything needs repair
 set violating [expr {[dict get $before electrical] > 0 || [dict size $capture_short] > 0}]
@@ -671,8 +692,8 @@ foreach inst $clock_cells { $inst setDoNotTouch 0 }
 # database before any repair, and the functional repair adds no delay that it would count twice.
 set capture_skipped {}
 set capture_counts {}
-dict for {name slack} $capture_short {
-  set count [mend_count $name $slack $mend_target]
+dict for {name entry} $capture_short {
+  set count [mend_count $name [lindex $entry 0] $mend_target]
   if {[string is integer -strict $count]} { dict set capture_counts $name $count } else { dict set capture_skipped $name $count }
 }
 set capture_buffers [insert_mending $capture_counts eco_capture]
