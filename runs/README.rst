@@ -242,6 +242,15 @@ design area.
      - not routed
      - not routed
      - 14,738
+   * - 25
+     - b35bf6f (frozen), ECO at 7ce1938 on run 22's databases, ``NUM_CORES=4``
+     - ECO: routed hold mending on run 22's ECO output (first version); ``make eco`` routed in one session
+     - -188.1 (ECO's figure)
+     - -117.3
+     - -3.7 (FF, capture, ECO's figure)
+     - 0
+     - 0
+     - 14,734 + 15.6
    * - 26
      - b35bf6f (frozen), ``make cts`` and ``make groute`` at 652ad47 from run 22's placement, 4 threads
      - global route (detailed route not finished at the record)
@@ -266,4 +275,5 @@ Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rs
 `run 22 <22-make-signoff-capture-mending.rst>`_,
 `run 23 <23-credit-loop-recurrence.rst>`_,
 `run 24 <24-scan-chain-ends.rst>`_,
+`run 25 <25-eco-routed-hold-mending.rst>`_,
 `run 26 <26-clock-slew-and-port-skew.rst>`_.
