@@ -76,8 +76,8 @@ is uncertain (up to 39 ps seen on a loaded ``BUFx2``, against the 24 ps assumed)
 Mending on run 22's ECO output
 ------------------------------
 
-The first version of the step (db10a65, before port paths took their buffer at the port) ran on a copy of run
-22's ``6_1_eco.odb``, from 22:40 to 23:19::
+A first version of the step (db10a65 without its handling of port paths, which names each path by its
+endpoint) ran on a copy of run 22's ``6_1_eco.odb``, from 22:40 to 23:19::
 
     eco: capture hold at SS: 8.6 ps, 8.6 ps in all under the margin, 1 endpoints there under 10 ps behind 1 pins
     eco: capture hold at FF: -6.1 ps, -6.1 ps in all under the margin, 212 endpoints there under 10 ps behind 212 pins
