@@ -76,7 +76,7 @@ is uncertain (up to 39 ps seen on a loaded ``BUFx2``, against the 24 ps assumed)
 Mending on run 22's ECO output
 ------------------------------
 
-A first version of the step (db10a65 without its handling of port paths, which names each path by its
+A first version of the step (f1b1b49 without its handling of port paths, which names each path by its
 endpoint) ran on a copy of run 22's ``6_1_eco.odb``, from 22:40 to 23:19::
 
     eco: capture hold at SS: 8.6 ps, 8.6 ps in all under the margin, 1 endpoints there under 10 ps behind 1 pins
@@ -123,7 +123,7 @@ are ``g_pool[2].u_pool.ret_raw[11]`` (from ``crd_sq_tid[5]``) and ``g_pool[4].u_
 ``crd_sch_tid[20]``), which that version skipped for setup at the endpoint. The setup figures did not get
 worse.
 
-The final version (7ce1938) was run on that result up to its route (an own copy of the script that stops
+The final version (b4d5985) was run on that result up to its route (an own copy of the script that stops
 there), which showed what it adds::
 
     eco: func hold at FF: -2.7 ps, -2.7 ps in all under the margin, 14 endpoints there under 10 ps behind 13 pins
@@ -188,7 +188,7 @@ was dropped.
 Full stage
 ----------
 
-``make eco NUM_CORES=4`` ran the stage at 7ce1938 from run 22's detailed route, from 23:44. Reading the
+``make eco NUM_CORES=4`` ran the stage at b4d5985 from run 22's detailed route, from 23:44. Reading the
 parasitics before the constraints changed the first report from run 22's, because the ports now refer to
 another register (hold at SS -38.6 ps against -23.9 ps, on the path from ``scan_in[5]``), and the first pass gave 70 cells more
 than run 22's. The first route session ran through, on 4 threads, in one go::

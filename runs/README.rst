@@ -243,7 +243,7 @@ design area.
      - not routed
      - 14,738
    * - 25
-     - b35bf6f (frozen), ECO at 7ce1938 on run 22's databases, ``NUM_CORES=4``
+     - b35bf6f (frozen), ECO at b4d5985 on run 22's databases, ``NUM_CORES=4``
      - ECO: routed hold mending on run 22's ECO output (first version); ``make eco`` routed in one session
      - -188.1 (ECO's figure)
      - -117.3
