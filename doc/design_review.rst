@@ -191,19 +191,19 @@ Run 23 moved the pools' counts and full-width terms one cycle behind the grant. 
      - In the second reload cycle a thread at its store queue reserve of 8 returns 2. Read as free plus the cycle's returns less the unmet reserves in the gap register, thread 0's shared room reloads as 1 + 2 - 0 = 3 where its definition gives 1, and thread 0 is granted 3 instead of 1.
      - serious as written, none as built
      - The reload adds each thread's own accepted returns and only the spare part of the others', so returns that refill a reserve add nothing. The section states this.
-     - the headroom assertion in every run; a directed case is not yet in the testbench
+     - ``+test=credits`` (the failing case with thread 1's returns sampled at A+1, and again at A and A+2: thread 0 is granted 1 at A+3 each time, as the reference model gives), and the headroom assertion in every run
    * - L2
      - Reserves of 512 for three threads would put thread 0's shared room at -1,032, which an 11-bit signed register wraps to +1,016.
      - none
      - The ring refuses reserves that add up to more than the pool, so every shared room and gap lies in -512..512. The section states the range.
-     - ``+test=config``, ``+test=ring`` (refused reserve writes)
+     - Not reachable at the ports, because the ring refuses such reserves (``+test=config``, ``+test=ring``). ``+test=config`` also holds the range at its ends: with ROB reserves of 200, 200 and 112 and thread 0 holding all 512 entries, a reserve of 113 is refused, nothing is granted at shared rooms of -512 to -312, and thread 0 stays at a room of 0 once its entries are back.
    * - L3
      - A thread at reserve 2 holding 1 gets 3 returns and a grant of 4 in one cycle. With R read as the raw return count the fill is 4 and the spill 0, where the definitions need a fill of 2 and a spill of 2.
      - minor
      - R is the accepted part of the returns, after the drop beyond the held count. The section says so.
-     - ``+test=credits`` (returns beyond the held count)
+     - ``+test=credits`` (the failing case in the store queue with 6 free: after the bypass grant of 4, thread 1 is granted 3 of 8)
    * - L4
      - A grant pending at a core reset would, if the pending register kept it, be counted in the reload after the reset, leaving 5 ROB entries held that no return will ever free.
      - minor
      - The register table gives each register's core reset value. The pending registers clear with the counts, so the reset reload has no pending grant.
-     - ``+test=resets``
+     - ``+test=resets`` (rst_n for one cycle at the edge after a bypass grant of 5 ROB entries to thread 2, which then takes all 512 entries). The pending register itself is not seen at the ports.

@@ -105,6 +105,50 @@
     forced_returns.push_back(entry);
   endfunction
 
+  // Predict the grant of thread t from the rebuilt counts, as the fit check of the specification's headroom terms
+  // gives it, with the cap of one pool taken as cap instead of the ring register
+  function automatic int model_grant(int t, int pool, int cap);
+    group_t uops;
+    int available;
+    int k;
+    uops = '0;
+    available = model.queue[t].size() < SLOTS ? model.queue[t].size() : SLOTS;
+    for (int s = 0; s < available; s++) begin
+      uops[s] = model.queue[t][s].uop;
+    end
+    k = available;
+    for (int r = 0; r < POOLS; r++) begin
+      int unmet;
+      int room;
+      int cap_room;
+      unmet = 0;
+      for (int s = 0; s < THREADS; s++) begin
+        if (s != t && model.reserve[s][r] > model.held[s][r]) begin
+          unmet += model.reserve[s][r] - model.held[s][r];
+        end
+      end
+      room = model.free_count(r) - unmet;
+      cap_room = (r == pool ? cap : model.cap[t][r]) - model.held[t][r];
+      while (k > 0 && (int'(group_need(uops, k)[r]) > room || int'(group_need(uops, k)[r]) > cap_room)) begin
+        k--;
+      end
+    end
+    return k;
+  endfunction
+
+  // Size of the group that thread t dispatched at an edge, 0 for none
+  function automatic int dispatched_at(int t, longint edge_cycle);
+    for (int i = dispatch_log[t].size() - 1; i >= 0; i--) begin
+      if (dispatch_log[t][i] == edge_cycle) begin
+        return dispatch_sizes[t][i];
+      end
+      if (dispatch_log[t][i] < edge_cycle) begin
+        break;
+      end
+    end
+    return 0;
+  endfunction
+
   // Ring requests
   function automatic int ring_send(logic [1:0] op, logic [7:0] address, logic [31:0] data);
     ring_request_t request;

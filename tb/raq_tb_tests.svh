@@ -390,6 +390,8 @@
     end
     wait_config();
     test_reload_room();
+    test_reload_returns();
+    test_excess_return_fill();
 
     // Returns beyond the held count
     note("returns for credits that thread 3 does not hold, in every pool");
@@ -464,6 +466,225 @@
     end
   endtask
 
+  function automatic string copy_offset(longint offset);
+    if (offset == 0) begin
+      return "A";
+    end
+    return $sformatf("A%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -int'(offset) : int'(offset));
+  endfunction
+
+  // Stop at the ring edge after the status shows no copy pending, with reads sampled at every ring edge. The read
+  // still in flight is left in pending, so that the caller's next request goes out at the next ring edge.
+  task automatic copy_phase(output int pending [$]);
+    logic [31:0] status;
+    status = 32'h1;
+    pending = {};
+    pending.push_back(ring_send(OP_READ, ADDR_STATUS, 32'h0));
+    for (int i = 0; i < 400 && status[0]; i++) begin
+      @(posedge ring_clock);
+      #0.05;
+      if (ring_responses.exists(pending[0])) begin
+        status = ring_responses[pending[0]][31:0];
+        ring_responses.delete(pending.pop_front());
+      end
+      if (status[0]) begin
+        pending.push_back(ring_send(OP_READ, ADDR_STATUS, 32'h0));
+      end
+    end
+    if (status[0]) begin
+      fail("copy pending did not clear after a cap rewrite");
+    end
+  endtask
+
+  // Returns of a thread at its reserve in the second cycle of a reload
+  // The copy edge A is not seen at the ports, so each attempt finds it from thread 0's first grant, which is the
+  // only grant that can load at A+3. The return's lead on the cap write is then moved until it is sampled at A+1,
+  // the second reload cycle, and then at A and A+2.
+  task automatic test_reload_returns();
+    int lead;
+    int targets [$];
+    int positions [$];
+    int expected_grant;
+    note("L1: thread 1 holds its store queue reserve of 8, thread 0 holds 87 at a cap of 87, 1 entry free");
+    ret_enable[0][POOL_SQ] = 1'b0;
+    ret_enable[1][POOL_SQ] = 1'b0;
+    set_reserve(1, POOL_SQ, 8);
+    set_cap(0, POOL_SQ, 87);
+    wait_config();
+    send_group(1, 8, make_group(1, 8, MIX_POOL, POOL_SQ));
+    generate_uops(0, MIX_POOL, POOL_SQ, 8, 87);
+    `RAQ_WAIT(owed(1, POOL_SQ) == 8 && owed(0, POOL_SQ) == 87 && model.queue[0].size() == 0, 2000,
+              "threads 0 and 1 to take 95 store queue entries")
+    send_group(0, 8, make_group(0, 8, MIX_POOL, POOL_SQ));
+    wait_directed();
+    wait_cycles(10);
+
+    // Free 3 after the returns, less thread 1's unmet reserve of 2
+    expected_grant = 1;
+    lead = 30;
+    targets = {1, 0, 2};
+    for (int attempt = 0; attempt < 24 && targets.size() > 0; attempt++) begin
+      longint queued;
+      longint sampled;
+      longint copy_edge;
+      longint first_grant;
+      real response_ns;
+      real edge_ns [longint];
+      int predicted_old [longint];
+      int predicted_new [longint];
+      int id;
+      int reads [$];
+      int grants;
+      logic [31:0] data;
+      if (model.queue[0].size() != 8 || owed(0, POOL_SQ) != 87 || owed(1, POOL_SQ) != 8) begin
+        fail($sformatf("L1 set-up: thread 0 holds %0d with %0d queued, thread 1 holds %0d, expected 87, 8 and 8",
+                       owed(0, POOL_SQ), model.queue[0].size(), owed(1, POOL_SQ)));
+        break;
+      end
+
+      // Rewrite the cap already held and read the status every ring cycle until its copy is acknowledged, so the
+      // cap write below meets the copy loop at the same phase each time
+      set_cap(0, POOL_SQ, 87);
+      copy_phase(reads);
+
+      // Raise the cap, which loads the copy at A, and return 2 of thread 1's entries lead edges later
+      id = ring_send(OP_WRITE, ADDR_CAP + 8'(POOL_SQ), 32'd96);
+      queued = cycle;
+      sampled = queued + lead;
+      force_return(1, POOL_SQ, 2, sampled - 1);
+      response_ns = 0.0;
+      for (int i = 0; i < 90; i++) begin
+        tick();
+        edge_ns[cycle] = $realtime - 0.05;
+        predicted_old[cycle - 2] = model_grant(0, POOL_SQ, 87);
+        predicted_new[cycle - 2] = model_grant(0, POOL_SQ, 96);
+        if (response_ns == 0.0 && ring_responses.exists(id)) begin
+          response_ns = $realtime;
+        end
+      end
+      foreach (reads[i]) begin
+        ring_wait(reads[i], data);
+      end
+      ring_wait(id, data);
+      if (data[31]) begin
+        fail("L1: the cap write of 96 was refused");
+      end
+
+      // Find A from the first grant, then compare every grant edge of the window with the model
+      first_grant = -1;
+      grants = 0;
+      for (longint g = queued - 1; g <= queued + 87; g++) begin
+        if (dispatched_at(0, g + 3) != 0) begin
+          grants++;
+          if (first_grant < 0) begin
+            first_grant = g;
+          end
+        end
+      end
+      if (first_grant < 0) begin
+        fail("L1: thread 0 was not granted within 90 cycles of the cap write");
+        break;
+      end
+      copy_edge = first_grant - 3;
+      positions.push_back(int'(sampled - copy_edge));
+      for (longint g = queued - 1; g <= queued + 87; g++) begin
+        int expected;
+        int actual;
+        expected = g <= copy_edge ? predicted_old[g] : (g <= copy_edge + 2 ? 0 : predicted_new[g]);
+        actual = dispatched_at(0, g + 3);
+        if (actual != expected) begin
+          fail($sformatf("L1: thread 0 granted %0d at %s, the model gives %0d (returns sampled at %s)",
+                         actual, copy_offset(g - copy_edge), expected, copy_offset(sampled - copy_edge)));
+        end
+      end
+      if (dispatched_at(0, first_grant + 3) != expected_grant || predicted_new[first_grant] != expected_grant
+          || grants != 1) begin
+        fail($sformatf("L1: thread 0 granted %0d at A+3 (model %0d) and %0d times in all, expected one grant of %0d",
+                       dispatched_at(0, first_grant + 3), predicted_new[first_grant], grants, expected_grant));
+      end
+      if (edge_ns[first_grant] - (response_ns - 5.05) > 60.0) begin
+        fail($sformatf("L1: first grant under the new cap %.1f ns after the write, the limit is 60.0 ns",
+                       edge_ns[first_grant] - (response_ns - 5.05)));
+      end
+      note($sformatf("L1 attempt %0d: returns sampled at %s, thread 0 granted %0d at A+3, model %0d, %0d queued",
+                     attempt, copy_offset(sampled - copy_edge), dispatched_at(0, first_grant + 3), predicted_new[first_grant],
+                     model.queue[0].size()));
+      if (sampled - copy_edge == targets[0]) begin
+        void'(targets.pop_front());
+      end
+      if (targets.size() > 0) begin
+        lead = lead + targets[0] - int'(sampled - copy_edge);
+        if (lead < 1) begin
+          lead = 1;
+        end
+      end
+
+      // Put back the 2 entries of thread 1 and take back the one granted to thread 0
+      set_cap(0, POOL_SQ, 87);
+      wait_config();
+      send_group(1, 2, make_group(1, 2, MIX_POOL, POOL_SQ));
+      `RAQ_WAIT(owed(1, POOL_SQ) == 8, 500, "thread 1 to take its reserve back")
+      force_return(0, POOL_SQ, 1);
+      send_group(0, 1, make_group(0, 1, MIX_POOL, POOL_SQ));
+      wait_directed();
+      wait_cycles(10);
+    end
+    if (targets.size() > 0) begin
+      fail($sformatf("L1: returns never sampled at %s, positions reached %p", copy_offset(targets[0]), positions));
+    end
+
+    // Give the store queue back
+    ret_enable[0][POOL_SQ] = 1'b1;
+    ret_enable[1][POOL_SQ] = 1'b1;
+    wait_thread_empty(0, 2000);
+    `RAQ_WAIT(owed(0, POOL_SQ) == 0 && owed(1, POOL_SQ) == 0, 2000, "the store queue to come back")
+    set_reserve(1, POOL_SQ, 0);
+    set_cap(0, POOL_SQ, SQ_ENTRIES);
+    wait_config();
+  endtask
+
+  // Returns beyond the held count and a grant in one cycle, for a thread below its reserve
+  task automatic test_excess_return_fill();
+    longint at;
+    note("L3: thread 0 at a store queue reserve of 2 holds 1, returns 3 and is granted 4 in one cycle, 6 free");
+    ret_enable[0][POOL_SQ] = 1'b0;
+    ret_enable[1][POOL_SQ] = 1'b0;
+    set_reserve(0, POOL_SQ, 2);
+    wait_config();
+    send_group(0, 1, make_group(0, 1, MIX_POOL, POOL_SQ));
+    generate_uops(1, MIX_POOL, POOL_SQ, 8, SQ_ENTRIES - 7);
+    `RAQ_WAIT(owed(0, POOL_SQ) == 1 && owed(1, POOL_SQ) == SQ_ENTRIES - 7 && model.queue[1].size() == 0, 2000,
+              "threads 0 and 1 to take 90 store queue entries")
+    wait_cycles(10);
+
+    // Sample the group and the returns at one edge, so the bypass grant of 4 is decided in the returns' cycle
+    at = cycle + 2;
+    send_group(0, 4, make_group(0, 4, MIX_POOL, POOL_SQ), at);
+    force_return(0, POOL_SQ, 3, at);
+    wait_cycles(12);
+    if (last_accept[0] != at + 1 || dispatched_at(0, at + 5) != 4) begin
+      fail($sformatf("L3: thread 0's group taken at +%0d and %0d dispatched at +5, expected +1 and 4",
+                     last_accept[0] - at, dispatched_at(0, at + 5)));
+    end
+
+    // Only one return is accepted, so the grant fills 1 of the reserve and thread 1 has 3 left of its 7 cap room
+    send_group(1, 8, make_group(1, 8, MIX_POOL, POOL_SQ));
+    wait_directed();
+    wait_cycles(20);
+    note($sformatf("L3: thread 1 took %0d entries after the grant, %0d queued", owed(1, POOL_SQ) - (SQ_ENTRIES - 7),
+                   model.queue[1].size()));
+    if (owed(1, POOL_SQ) != SQ_ENTRIES - 4 || model.queue[1].size() != 5) begin
+      fail($sformatf("L3: thread 1 holds %0d store queue entries with %0d queued, expected %0d and 5",
+                     owed(1, POOL_SQ), model.queue[1].size(), SQ_ENTRIES - 4));
+    end
+    ret_enable[0][POOL_SQ] = 1'b1;
+    ret_enable[1][POOL_SQ] = 1'b1;
+    wait_thread_empty(1, 2000);
+    `RAQ_WAIT(owed(0, POOL_SQ) == 0 && owed(1, POOL_SQ) == 0, 2000, "the store queue to come back")
+    set_reserve(0, POOL_SQ, 0);
+    wait_config();
+  endtask
+
   // Caps and reserves, refused writes and writes faster than the copy
   task automatic test_config();
     logic [31:0] data;
@@ -497,6 +718,54 @@
     end
     ring_write(ADDR_ERRORS, 32'h1, refused);
     ring_read(ADDR_ERRORS, data);
+
+    // L2: reserves that add up to the whole ROB while another thread holds all of it
+    note("L2: ROB reserves of 200, 200 and 112 while thread 0 holds all 512 entries");
+    set_reserve(0, POOL_ROB, 0);
+    set_reserve(1, POOL_ROB, 0);
+    set_reserve(3, POOL_ROB, 0);
+    wait_config();
+    for (int t = 0; t < THREADS; t++) begin
+      ret_enable[t][POOL_ROB] = 1'b0;
+    end
+    generate_uops(0, MIX_ALU, POOL_ROB, 8, ROB_ENTRIES + 8);
+    `RAQ_WAIT(owed(0, POOL_ROB) == ROB_ENTRIES && gen_left[0] == 0, 5000, "thread 0 to take the whole ROB")
+    set_reserve(1, POOL_ROB, 200);
+    set_reserve(2, POOL_ROB, 200);
+    set_reserve(3, POOL_ROB, 113, 1'b1);
+    set_reserve(3, POOL_ROB, 112);
+    wait_config();
+
+    // Shared rooms are now -512 for thread 0, -312 for threads 1 and 2 and -400 for thread 3
+    for (int t = 1; t < THREADS; t++) begin
+      send_group(t, 8, make_group(t, 8, MIX_ALU, POOL_ROB));
+    end
+    wait_directed();
+    wait_cycles(30);
+    if (owed(0, POOL_ROB) != ROB_ENTRIES || owed_pool(POOL_ROB) != ROB_ENTRIES) begin
+      fail($sformatf("L2: %0d ROB entries granted with every room negative", owed_pool(POOL_ROB) - ROB_ENTRIES));
+    end
+
+    // Thread 0's room stays at free less the others' unmet reserves, 0 at best, while its entries come back
+    ret_enable[0][POOL_ROB] = 1'b1;
+    `RAQ_WAIT(owed(0, POOL_ROB) == 0 && owed_pool(POOL_ROB) == 24, 5000, "threads 1 to 3 to take 8 each")
+    wait_cycles(30);
+    note($sformatf("L2: thread 0 has %0d queued and holds %0d, threads 1 to 3 hold %0d", model.queue[0].size(),
+                   owed(0, POOL_ROB), owed_pool(POOL_ROB)));
+    if (model.queue[0].size() != 8 || owed_pool(POOL_ROB) != 24) begin
+      fail($sformatf("L2: thread 0 has %0d queued with its shared room at 0, expected 8", model.queue[0].size()));
+    end
+    set_reserve(1, POOL_ROB, 0);
+    set_reserve(2, POOL_ROB, 0);
+    set_reserve(3, POOL_ROB, 0);
+    for (int t = 0; t < THREADS; t++) begin
+      ret_enable[t][POOL_ROB] = 1'b1;
+    end
+    wait_thread_empty(0, 2000);
+    drain();
+    set_reserve(0, POOL_ROB, 200);
+    set_reserve(1, POOL_ROB, 200);
+    set_reserve(3, POOL_ROB, 112);
 
     // Leave 12 ROB entries outside the reserves, so thread 2 runs on those alone
     set_reserve(3, POOL_ROB, 100);
@@ -1004,6 +1273,7 @@
   task automatic test_reset_core();
     logic [31:0] data;
     longint released;
+    longint at;
     int size;
     wait_ready();
     note("traffic on threads 0, 2 and 3");
@@ -1046,6 +1316,31 @@
     drain();
     ring_poll(ADDR_FREE + 8'(POOL_ROB), 32'h3FF, 32'(ROB_ENTRIES), "free ROB entries");
     ring_poll(ADDR_HELD + 8'(16 + POOL_ROB), 32'h3FF, 32'h0, "held ROB entries of thread 1");
+
+    // L4: the bypass grant of a group sampled at E0 loads at E1, and rst_n sampled low at E2 must clear it
+    note("L4: rst_n for one cycle at the edge after a bypass grant of 5 ROB entries to thread 2");
+    at = cycle + 2;
+    send_group(2, 5, make_group(2, 5, MIX_ALU, POOL_ROB), at);
+    `RAQ_WAIT(cycle >= at + 2, 20, "the group to be offered")
+    core_reset_left = 1;
+    wait_cycles(2);
+    if (last_accept[2] != at + 1) begin
+      fail($sformatf("L4: thread 2's group taken at +%0d, expected +1 with ren_ready high", last_accept[2] - at));
+    end
+    wait_ready();
+    ret_enable[2][POOL_ROB] = 1'b0;
+    generate_uops(2, MIX_ALU, POOL_ROB, 8, ROB_ENTRIES + 8);
+    wait_quiet(60, 5000);
+    note($sformatf("L4: thread 2 took %0d ROB entries after the reset, %0d queued", owed(2, POOL_ROB),
+                   model.queue[2].size()));
+    if (owed(2, POOL_ROB) != ROB_ENTRIES || model.queue[2].size() != 8) begin
+      fail($sformatf("L4: thread 2 holds %0d ROB entries with %0d queued after the reset, expected %0d and 8",
+                     owed(2, POOL_ROB), model.queue[2].size(), ROB_ENTRIES));
+    end
+    ring_poll(ADDR_FREE + 8'(POOL_ROB), 32'h3FF, 32'h0, "free ROB entries with thread 2 holding all");
+    ring_poll(ADDR_HELD + 8'(32 + POOL_ROB), 32'h3FF, 32'(ROB_ENTRIES), "held ROB entries of thread 2");
+    ret_enable[2][POOL_ROB] = 1'b1;
+    drain();
 
     // A core reset copies the programmed ranges and caps again
     note("programming 40 rows and a load queue cap of 32 for thread 0, then rst_n alone");
