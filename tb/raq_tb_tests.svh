@@ -662,9 +662,9 @@
     send_group(0, 4, make_group(0, 4, MIX_POOL, POOL_SQ), at);
     force_return(0, POOL_SQ, 3, at);
     wait_cycles(12);
-    if (last_accept[0] != at + 1 || dispatched_at(0, at + 5) != 4) begin
-      fail($sformatf("L3: thread 0's group taken at +%0d and %0d dispatched at +5, expected +1 and 4",
-                     last_accept[0] - at, dispatched_at(0, at + 5)));
+    if (last_accept[0] != at + 1 || returns_seen[(at + 1) % HISTORY][0][POOL_SQ] != 3 || dispatched_at(0, at + 5) != 4) begin
+      fail($sformatf("L3: thread 0's group taken at +%0d with %0d returns, and %0d dispatched at +5, expected +1, 3 and 4",
+                     last_accept[0] - at, returns_seen[(at + 1) % HISTORY][0][POOL_SQ], dispatched_at(0, at + 5)));
     end
 
     // Only one return is accepted, so the grant fills 1 of the reserve and thread 1 has 3 left of its 7 cap room
