@@ -227,8 +227,10 @@ set groute [script_text $project/flow/groute.tcl]
 set ok [regexp {set_routing_layers -signal M\d-M(\d) -clock M\d-M(\d)} $groute -> signal clock]
 result [expr {$ok && $signal <= 7 && $clock <= 7}] flow_layers "global route stops at M[expr {$ok ? max($signal, $clock) : {?}}]"
 set floorplan [script_text $project/flow/floorplan.tcl]
-set ok [regexp {set utilization (\S+)} $floorplan -> target]
-result [expr {$ok && $target == 0.52}] flow_utilization "floorplan sized for [expr {$ok ? $target : {?}}]"
+set ok [expr {[regexp {set width \[expr \{(\d+) \* \$site\}\]} $floorplan -> sites] &&
+  [regexp {set height \[expr \{(\d+) \* \$row\}\]} $floorplan -> rows]}]
+result [expr {$ok && $sites == 6629 && $rows == 266}] flow_outline \
+  "floorplan core [expr {$ok ? "$sites sites by $rows rows" : {?}}], 6629 by 266 frozen"
 
 # Check scan: every flip-flop is a scan flip-flop
 set plain 0
