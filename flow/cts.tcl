@@ -240,12 +240,28 @@ proc tree_leaves {root} {
   return $leaves
 }
 
+# Find the centre of a list of {x y ...} loads
+proc cluster_centre {loads} {
+  set count [expr {double([llength $loads])}]
+  return [list [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / $count)}] \
+    [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / $count)}]]
+}
+
+# Find the net that feeds a leaf's buffer, or the leaf net itself where no buffer drives it
+proc leaf_parent {net} {
+  set input [[[$net getFirstOutput] getInst] findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} { return $net }
+  return [$input getNet]
+}
+
 # Move each register that lies more than half a leaf span from its leaf buffer to the nearest leaf buffer of
 # the same group tree that has room. The builder's last cluster of each tree collects the sinks left over,
 # however far apart: with its cluster settings, run 26's first tree had leaves of 20 registers over 150 um.
 # Leaves of one tree sit at the same depth, so a moved register keeps its group and about its arrival.
 set moved_sinks 0
 set stranded_sinks 0
+set orphan_leaves 0
+set centred_leaves 0
 set dbu [$block getDbUnitsPerMicron]
 set radius [expr {$leaf_span / 2.0 * $dbu}]
 foreach tree {core ring} {
@@ -261,6 +277,7 @@ foreach tree {core ring} {
       }
       dict set loads [$net getName] $count
     }
+    set stranded {}
     foreach leaf $leaves {
       lassign $leaf net x y
       foreach iterm [$net getITerms] {
@@ -278,7 +295,7 @@ foreach tree {core ring} {
           }
         }
         if {$best eq ""} {
-          incr stranded_sinks
+          lappend stranded [list $sink_x $sink_y $iterm $net]
           continue
         }
         $iterm disconnect
@@ -288,11 +305,58 @@ foreach tree {core ring} {
         incr moved_sinks
       }
     }
+
+    # Give the registers that no leaf could take a leaf buffer of their own, beside the leaf they hung on.
+    # Left on the builder's leftover leaf, run 27's _161851_ sat 66 um from its buffer and read 80 ps at SS.
+    foreach cluster [expr {[llength $stranded] ? [span_clusters $stranded $leaf_span] : {}}] {
+      set parent [leaf_parent [lindex $cluster 0 3]]
+      set name cts_orphan_leaf$orphan_leaves
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $leaf_master $name]
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $net
+      foreach load $cluster {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $buffer setLocation {*}[cluster_centre $cluster]
+      $buffer setPlacementStatus PLACED
+      incr orphan_leaves
+      incr stranded_sinks [llength $cluster]
+    }
+
+    # Move each register leaf buffer to the centre of the registers it kept. A leftover leaf keeps the place
+    # that the builder chose for all its first registers: run 27's clknet_leaf_118 kept six registers 23 to
+    # 43 um east of its buffer, which read up to 88 ps at SS once routed.
+    foreach leaf [tree_leaves [[$switch findITerm Y] getNet]] {
+      set net [lindex $leaf 0]
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} continue
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+          set loads {}
+          break
+        }
+        lappend loads [list {*}[lrange [$iterm getAvgXY] 1 2] $iterm]
+      }
+      if {![llength $loads]} continue
+      lassign [cluster_centre $loads] x y
+      lassign [$driver getLocation] old_x old_y
+      if {abs($x - $old_x) + abs($y - $old_y) < 2 * $dbu} continue
+      $driver setLocation $x $y
+      incr centred_leaves
+    }
   }
 }
-puts "cts: $moved_sinks registers moved to a leaf within [expr {$leaf_span / 2}] um, $stranded_sinks left with no leaf in reach"
+puts "cts: $moved_sinks registers moved to a leaf within [expr {$leaf_span / 2}] um, $stranded_sinks left with no leaf in reach on $orphan_leaves own leaf buffers"
+puts "cts: $centred_leaves register leaf buffers moved to their registers' centre"
 
-# Hang each macro clock pin on the nearest leaf of the register tree, one pin to a leaf
+# Drive each macro clock pin through a BUFx12 of its own at the pin, fed beside the nearest register leaf.
+# Hung on a leaf, bank 6's read clock shared a buffer with 12 registers and read 75 ps at SS once routed.
 set used {}
 set leaves_of {}
 foreach {iterm root} $macro_clocks {
@@ -311,10 +375,19 @@ foreach {iterm root} $macro_clocks {
     }
   }
   if {$best eq ""} { error "no free register leaf for [[$iterm getInst] getName]" }
-  $iterm connect $best
   lappend used [$best getName]
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set parent [leaf_parent $best]
+  set name cts_macro_leaf[expr {[llength $used] - 1}]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $leaf_master $name]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s through %s beside %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] $name [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # Legalize the tree buffers
@@ -424,15 +497,31 @@ proc insert_gate_buffer {gate master name} {
   $buffer setPlacementStatus PLACED
 }
 
+# Take out the delay buffer next to a clock gate
+proc remove_gate_buffer {gate} {
+  set clock [$gate findITerm CLK]
+  set net [$clock getNet]
+  set buffer [[$net getFirstOutput] getInst]
+  if {![string match cts_gate_delay* [$buffer getName]]} { error "cts: [$gate getName] has no delay buffer to remove" }
+  set input [[$buffer findITerm A] getNet]
+  $clock disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $clock connect $input
+}
+
 # Delay the gated branches of the core trees to the group's ungated registers
 # Given the nets, the builder does not balance a gate's tree against the rest. On run 22's routed block the
 # output slot registers were clocked up to 69.4 ps ahead of the port registers' mean at SS, against the
 # specification's port skew limit of 5% of the period. Buffers go in front of each gate's clock pin, at the
 # gate: one in the first pass, which also takes the gate off the leaf's wire, then as many as a nominal step
-# of 18 ps calls for, then as many as the second pass's measured step calls for.
+# of 26 ps calls for, then as many as the second pass's measured step calls for, in or out. A BUFx4 step read
+# 25.6 to 28.4 ps at SS on run 27's tree, and the 18 ps that it assumed left slot 4's input registers up to
+# 39 ps late on the estimate and 85 ps late once routed.
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set delay_buffers 0
-set delay_step 18.0
+set delay_step 26.0
+set removed_buffers 0
 for {set group 0} {$group < 4} {incr group} {
   set switch [$block findInst u_core_shift_roots.u_switch$group.combine]
   set registers [clock_sinks [[$switch findITerm Y] getNet] gates]
@@ -462,6 +551,17 @@ for {set group 0} {$group < 4} {incr group} {
         set count [expr {max(0, int(round(($target - $mean) / $step)))}]
       }
       dict set last $gate [list $mean $count]
+
+      # Take buffers out of a gate that the second pass left more than half a step late, keeping the first
+      if {$pass == 3 && $mean - $target > $step / 2.0} {
+        set surplus [expr {min([dict get $added $gate] - 1, int(round(($mean - $target) / $step)))}]
+        for {set buffer 0} {$buffer < $surplus} {incr buffer} {
+          remove_gate_buffer $gate
+          dict incr added $gate -1
+          incr removed_buffers
+          incr inserted
+        }
+      }
       for {set buffer 0} {$buffer < $count} {incr buffer} {
         insert_gate_buffer $gate $delay_master cts_gate_delay$delay_buffers
         incr delay_buffers
@@ -469,7 +569,7 @@ for {set group 0} {$group < 4} {incr group} {
         dict incr added $gate
       }
     }
-    puts [format "cts: core group %d gate pass %d, ungated mean %.1f ps at ss, gated means %.1f to %.1f ps behind, %d buffers added" \
+    puts [format "cts: core group %d gate pass %d, ungated mean %.1f ps at ss, gated means %.1f to %.1f ps behind, %d buffers added or removed" \
       $group $pass $target [tcl::mathfunc::min {*}$behind] [tcl::mathfunc::max {*}$behind] $inserted]
     if {$inserted == 0} break
     detailed_placement
@@ -481,7 +581,7 @@ for {set group 0} {$group < 4} {incr group} {
     $group [dict size $gate_sinks] [tcl::mathop::+ {*}[dict values $added]] [tcl::mathfunc::min {*}$behind] \
     [tcl::mathfunc::max {*}$behind] $target]
 }
-puts "cts: $delay_buffers buffers in front of clock gates"
+puts "cts: [expr {$delay_buffers - $removed_buffers}] buffers in front of clock gates, $removed_buffers taken out again"
 
 set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set group_sinks {}

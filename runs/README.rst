@@ -260,6 +260,15 @@ design area.
      - 0
      - not routed
      - 14,734
+   * - 29
+     - 62968ba (run 27's RTL and floorplan), ``make cts`` and ``make groute`` from run 27's placement, 3 threads
+     - global route
+     - -199.9 (tree stage)
+     - -221.9
+     - +1.8 (tree stage)
+     - 0
+     - not routed
+     - 15,507 (tree stage)
 
 Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rst>`_,
 `run 03 <03-timing-driven-placement.rst>`_, `run 04 <04-slot-clock-gates.rst>`_,
@@ -276,4 +285,5 @@ Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rs
 `run 23 <23-credit-loop-recurrence.rst>`_,
 `run 24 <24-scan-chain-ends.rst>`_,
 `run 25 <25-eco-routed-hold-mending.rst>`_,
-`run 26 <26-clock-slew-and-port-skew.rst>`_.
+`run 26 <26-clock-slew-and-port-skew.rst>`_,
+`run 29 <29-clock-leaf-orphans.rst>`_.
