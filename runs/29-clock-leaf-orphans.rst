@@ -96,5 +96,6 @@ Not done
 The detailed route, the extraction and sign-off were not run, so no figure here is routed or sign-off's.
 Routing made run 27's slow pins 20 to 80% slower than their estimate (``_161852_`` 45.8 to 83.3 ps at TT),
 so the routed figures must be read again once a full run includes this change. Core group 2 still has one gate whose registers come
-91.8 ps after the group's ungated ones (latest register 550.5 ps at SS), which was not examined. The gate
+91.8 ps after the group's ungated ones. They are three ``g_bank[0].u_bank.write_uop`` registers (548.7 to
+550.6 ps at SS), which are not port registers, and why their gate is late was not examined. The gate
 delay removal path did not run.
