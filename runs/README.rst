@@ -260,6 +260,15 @@ design area.
      - 0
      - not routed
      - 14,734
+   * - 28
+     - 451adc5 with version 1 of run 28's pool patch (not kept), ``make place NUM_CORES=3``
+     - placement
+     - -199.2 (placement, ideal clocks)
+     - -147.4 (placement)
+     - +10.5 (placement, ideal clocks)
+     - not routed
+     - not routed
+     - 15,678
    * - 29
      - 62968ba (run 27's RTL and floorplan), ``make cts`` and ``make groute`` from run 27's placement, 3 threads
      - global route
@@ -286,4 +295,5 @@ Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rs
 `run 24 <24-scan-chain-ends.rst>`_,
 `run 25 <25-eco-routed-hold-mending.rst>`_,
 `run 26 <26-clock-slew-and-port-skew.rst>`_,
+`run 28 <28-credit-pool-sums.rst>`_,
 `run 29 <29-clock-leaf-orphans.rst>`_.
