@@ -260,6 +260,15 @@ design area.
      - 0
      - not routed
      - 14,734
+   * - 27
+     - b35bf6f (frozen), ``make gds NUM_CORES=8`` at 62968ba with b4d5985's ECO script, from an empty build folder
+     - ECO (first route session unfinished at the session's end)
+     - -171.4 (before the ECO)
+     - -104.0 (before the ECO)
+     - -57.8 (SS, before the ECO)
+     - 0
+     - 0 (detailed route)
+     - 14,738
    * - 28
      - 451adc5 with version 1 of run 28's pool patch (not kept), ``make place NUM_CORES=3``
      - placement
@@ -295,5 +304,6 @@ Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rs
 `run 24 <24-scan-chain-ends.rst>`_,
 `run 25 <25-eco-routed-hold-mending.rst>`_,
 `run 26 <26-clock-slew-and-port-skew.rst>`_,
+`run 27 <27-chain-ends-and-tree-routed.rst>`_,
 `run 28 <28-credit-pool-sums.rst>`_,
 `run 29 <29-clock-leaf-orphans.rst>`_.
