@@ -19,9 +19,7 @@ The design is not signed off. Only a `SIGNOFF PASS` of the full `signoff run sig
 Run 22, `make signoff NUM_CORES=14` in a clean clone of c2a91bc with an empty build folder, built every stage
 to GDS in 2 hours 10 minutes and ran the sign-off command to the end, 5 hours 53 minutes in all: `SIGNOFF OPEN`, 25 checks pass, slack and clocks open, each with its figures on the pending list. The views
 and every own check passed, and every bad case failed as it must ([its record](runs/22-make-signoff-capture-mending.rst)).
-Since then only records, the pending list and the hold-buffer check (now counting the ECO's capture mending
-buffers, run again on run 22's final database) have changed. Run 21 had done the same from c7789fb, before the
-ECO's capture mending, in 6 hours 3 minutes. Every figure below names the run that made it; the runs are
+Since then the RTL has changed once, in the credit pools (run 23: their counts follow the grant one cycle late, reviewed and model-checked), the floorplan keeps the frozen outline, the scan chains end next to their ports (run 24), the tree stage bounds clock leaves to 40 um and delays the gated branches (runs 26 and 29), and the ECO mends hold again on its routed wires (run 25). These were judged one at a time at placement, the tree stage, global route or on run 22's routed block, and run 27 built the physical ones together to a clean detailed route, but no block with all of them has been signed off, so the sign-off rows below are still run 22's. Every figure below names the run that made it; the runs are
 recorded in [runs/](runs/README.rst). Figures that rest on the macros' typical-only Liberty are estimates.
 
 | Target (the specification's) | Limit | Measured | Run |
@@ -30,12 +28,12 @@ recorded in [runs/](runs/README.rst). Figures that rest on the macros' typical-o
 | Dispatch rate, workload run | 8 per cycle (7.98) | 8.00 | run 22, sign-off's bench |
 | Latency through the banks | at most 8 cycles | 5 | run 22, sign-off's bench |
 | Latency through the bypass | at most 5 cycles | 4 | run 22, sign-off's bench |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | run 22, sign-off |
-| Code coverage | 90% of lines and branches | 100% of lines and branches (727 lines, 280 branches) | run 22, sign-off |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | run 23's RTL with the bench of commit 451adc5, sign-off's mutant check |
+| Code coverage | 90% of lines and branches | 100% of lines and branches (722 lines, 287 branches) | run 23's RTL with the bench of commit 451adc5, sign-off's coverage check |
 | Control outputs known after reset | none unknown | none unknown | run 22, `four-state` |
-| Cells | about 50,000 planned, 100,000 bar | 88,021 in all (`SCHED_PARTS` = 2; run 01 gives the choice) | run 22, sign-off's figures (as run 17's synthesis) |
-| Starting utilization | 52% | 51.99%, core 357.97 x 71.82 um | run 22, `check-targets` |
-| SLVT share | at most 35% of cells | 17.6% | run 22, `check-targets` |
+| Cells | about 50,000 planned, 100,000 bar | 89,099 in all (`SCHED_PARTS` = 2; run 01 gives the choice) | run 23, synthesis |
+| Starting utilization | 52% | 52.16% in the frozen core of 357.97 x 71.82 um (die 26,642 um2, at most 26,650 locked) | local CI run at 17d9d39, `check-targets` |
+| SLVT share | at most 35% of cells | 16.7% | local CI run at 17d9d39, `check-targets` |
 | Setup at SS, routed and extracted | slack >= 0 | -188.9 ps, through the credit loop (1,976 of 21,589 endpoints); -16.0 ps to `scan_out[10]` in func | run 22, sign-off |
 | Hold | slack >= 0 | -5.3 ps at FF in func (13 endpoints) and shift (2), a scan link; -6.1 ps at FF in capture (13 endpoints, `scan_in[5]` into a bank register's SI pin); met at SS and TT in every mode, and between the ring and core trees in capture | run 22, sign-off |
 | Setup in shift | slack >= 0 | met at every corner | run 22, sign-off |
@@ -58,38 +56,39 @@ Closed: the specification, interface, review table and the Murphi model checks; 
 shift-group clock roots; the self-checking testbench, whose runs pass and cover every line and branch; the
 constraints for all three modes; the flow from synthesis to GDS, with an ECO stage that routes in a session of
 its own; `make signoff` runs from a clean checkout, of which runs 21 and 22 built every stage from an empty
-build folder and ran the sign-off command to the end with every miss on the pending list. The RTL is frozen as
-it stands after commit b35bf6f: the specification's RTL freeze section gives the reasons and the outline (core
-357.97 x 71.82 um, die 360.13 x 73.98 um at 52% starting utilization). A later RTL change needs a reason from a report, a review or a failing test. On run 22's block the
+build folder and ran the sign-off command to the end with every miss on the pending list. The RTL was frozen after
+commit b35bf6f with the outline (core 357.97 x 71.82 um, die 360.13 x 73.98 um), and has changed since only in
+the credit pools, for run 22's setup line (the specification's RTL freeze section). A later RTL change needs a
+reason from a report, a review or a failing test. The hand-off targets `make views`, `make stil` with
+`make stil-check`, `make reports` and `make ir-capture` write the views, the scan test protocol, the timing and
+IR reports of each mode, and the capture IR check, each tried on run 22's final database. On run 22's block the
 sign-off command passed design, size, structure, bench, grid, placement, coverage, mutants, equivalence, LVS, macros, gate simulation, DRC, crossings, power, electrical, parasitics, corners, RTL match, IR drop, routing, constrained, exceptions, sdc and goals.
 
-Four mutants survive, and no run can tell them apart at the ports: an inverted constant in a pool's saturation
-of its shared room (equivalent), the clock-gate enable of staging slot 5 (power only), the core tree's shift
-select stuck at 1 (in the RTL every register sits on group 0, whose two branches are the same clock), and bank
-2's write gate on `scan_en` stuck open (only the macro wrapper's assertion sees it, and sign-off's mutant check
-runs without assertions). The specification's Mutants section gives the reasoning.
+Four mutants survive, and no run that the specification allows can tell them apart at the ports: an inverted
+constant in a pool's saturation of its shared room (equivalent), the clock-gate enable of staging slot 5 (power
+only, and sign-off's bench rules keep the testbench from counting the gated clock's edges), the core tree's shift
+select stuck at 1 (in the RTL every register sits on group 0), and bank 2's write gate on `scan_en` stuck open
+(only the macro wrapper's assertion sees it). The specification's Mutants section gives the reasoning and the
+trial run behind the last one.
 
 Open, each listed with its figure in `signoff/pending`:
-- Setup. The credit loop misses by 188.9 ps at SS in run 22 (194.9 ps in run 19). Its worst path launches on
-  one pool's room register and ends at another pool's shared room after 1,225.6 ps of data path, about 30
-  cells and three buffered wires across the strip, against the 1,176 ps period; launch and capture lie on
-  different group trees, whose common clock path ends at the multiplexer. Run 16's trial fence, which keeps
-  the loop's cells on the centre slice during global placement, placed the loop at -49.9 ps against -125.7 ps,
-  but the tree then clocked the input stage's gated offer registers late, and a second trial left the strip's
-  east end without flip-flops for the scan slices. The fence is not in the flow. A bank register's path to
-  `scan_out[10]` misses its func budget by 16.0 ps.
-- Hold. -5.3 ps at FF in func and shift on a scan link, and -6.1 ps at FF in capture from `scan_in[5]`, 13
-  endpoints at most in a mode. The ECO mends hold before its route, timing its new nets on estimated wires,
-  and the routed buffers are faster than the estimate (run 22's record). The ECO's capture mending took the
-  misses between the ring and core trees away (-26.0 ps at FF in run 19).
-- Clocks. Clock slew reaches 111.86 ps at TT against 60 ps at 59 of 10,464 clock pins in every mode, on leaves whose few sinks lie up to 100 um apart, and the port registers' skew is 69.4 ps at SS against 58.8 ps (197 of 4,550 port registers), because the builder does not balance the slot gates' trees against the rest; TT and FF pass.
-  Run 20's trial of the tree stage (a patch in `runs/`,
-  not in the flow) splits slow leaves and delays the gated branches: on an own probe of its detailed route, 8
-  clock pins read over 60 ps at TT (up to 78.8 ps). Its ECO route did not converge (4,386 violations after ten
-  iterations, most of them under the staging slots at cut 5, where the new clock buffers and 162 more hold
-  buffers went), so run 20 was stopped before its GDS.
-- The ECO's first route session stops with DRT-1231 on two scan pins of nets that it did not touch (runs 21
-  and 22), which costs about 25 minutes.
+- Setup. The credit loop missed by 188.9 ps at SS in run 22, through 1,225.6 ps of data path from one pool's
+  room register to another pool's shared room. Run 23 found the one-cycle recurrence (575 registers, 17,930
+  cells, 1,016.3 ps of logic without wire against the 1,176 ps period) and moved the pools' counts and
+  full-width rooms one grant late, which took placement from -146.7 to -126.5 ps; its worst path now stays
+  inside one pool, and the window's entries and prefix counts hold most other misses. Run 28's registers for
+  that pool path gained 174.8 ps on it but raised utilization to 55.70% and lost the block 72.7 ps, so they are
+  kept out as patches. Run 16's fence is not in the flow. The chain ends of run 24 took the `scan_out[10]`
+  miss (-16.0 ps in run 22) to +369.2 ps at placement.
+- Hold. -5.3 ps and -6.1 ps at FF in run 22. Run 25 mends hold again on the ECO's routed wires, timed one
+  corner a session as sign-off times it: on run 22's ECO output -2.7 and -3.7 ps with the first version of the
+  step, not yet routed in its final version.
+- Clocks. Clock slew 111.86 ps at TT at 59 pins and port skew 69.4 ps at SS in run 22. Run 27's routed block,
+  with run 26's tree stage, read 12 pins over 60 ps (worst 83.3 ps) and 37 port registers outside the limit on
+  an own probe; run 29's leaf changes take the tree stage's estimate to no pin over 60 ps and are not routed yet.
+  Cut 4 is now the worst cut at 77.5% (run 27), against the plan's 70% line.
+- The ECO's DRT-1231 stop is cured at its cause in run 25 (wires split on a gcell line across their own pin):
+  one route session of 51.5 minutes on 4 threads from run 22's detailed route.
 - A `make signoff` from an empty build folder takes about 6 hours on 14 threads (runs 21 and 22), most of it
   the sign-off command's shift timing audit at SS, which runs on one thread for over 3 hours.
 
