@@ -392,9 +392,9 @@ Any other address reads 0, for example 0x05 to 0x0F at two partitions. A write t
    * - 2
      - The core's configuration copy is valid
 
-Bits 1 and 2 pass through a two-flop synchronizer from registers in the ``clk`` domain, so they follow the core about 3 ring cycles late. Bit 0 stays 1 for at most 14 ``clk`` cycles plus 12 ring cycles (76.5 ns) after the last write.
+Bits 1 and 2 pass through a two-flop synchronizer from registers in the ``clk`` domain, so a read sampled at least 3 ring cycles after a change in the core sees it, or 4 with one extra synchronizer cycle for metastability. Before the first core reset, bits 1 and 2 carry no meaning. Bit 0 stays 1 for at most 14 ``clk`` cycles plus 12 ring cycles (76.5 ns) after the last write.
 
-Bits 0 and 1 of 0xE0 live in the ring domain and clear at the write that clears them. The other flags live in the ``clk`` domain and are seen through the snapshot. A write of 1 clears them in the core through a clear mask carried by the next copy. The ring side hides a cleared flag from the clearing write on, until a snapshot taken after the clear has reached the core arrives, so the flag reads 0 from the next slot. A flag set again by an event after the clear reads 1 once that snapshot arrives. A flag set by an event at the edge that applies the clear stays set. The write response shows the flags after the clear.
+Bits 0 and 1 of 0xE0 live in the ring domain and clear at the write that clears them. The other flags live in the ``clk`` domain and are seen through the snapshot. A write of 1 clears them in the core through a clear mask carried by the next copy. The ring side hides a cleared flag from the clearing write on, until a snapshot taken after the clear has reached the core arrives, so the flag reads 0 from the next slot. A flag set again by an event after the clear reads 1 once that snapshot arrives. A flag set by an event at the edge that applies the clear stays set. The write response shows the flags after the clear. A clear written less than 14 ``clk`` cycles plus 8 ring cycles before a ring reset may be lost.
 
 Configuration writes
 ~~~~~~~~~~~~~~~~~~~~
@@ -437,7 +437,7 @@ Where requests meet
    * - A rename transfer and a grant of the same thread in one cycle
      - Both proceed. The new group is placed behind everything older of that thread.
    * - A range change with micro-ops queued
-     - The change waits. From the second edge after the copy lands, every ``ren_ready`` is low. Queued micro-ops keep being granted as credits allow. When every thread's queue, input register and staging are empty and every ``ren_ready`` is low, all ranges change together at the next edge and every head and tail moves to its new base in bank 0. ``ren_ready`` then follows its rule again. No micro-op is lost, moved or reordered. If dispatch credits do not return, the change waits for them.
+     - The change waits. From the second edge after the copy lands, every ``ren_ready`` is low. Queued micro-ops keep being granted as credits allow. When every thread's queue, input register and staging are empty and every ``ren_ready`` is low, all ranges change together at the next edge and every head and tail moves to its new base in bank 0. Every ``ren_ready`` is still low at the edge that moves the heads and tails, and follows its rule from the next edge. No micro-op is lost, moved or reordered. If dispatch credits do not return, the change waits for them. A copy whose ranges equal those in force changes nothing and holds no ``ren_ready`` low.
    * - Caps and ranges changed in one copy
      - Caps and reserves apply at once, ranges under the range rule.
    * - ``ren_count`` of 0 or 9 to 15
@@ -462,7 +462,7 @@ The two resets are independent. No port accepts a transfer while the logic behin
      - After reset
    * - ``rst_n`` alone
      - Every ``ren_ready`` and every ``dsp_valid`` is low, and returns are ignored. Groups not yet dispatched are discarded. The ring keeps answering, ring registers keep their values and ring writes are accepted. Snapshot registers hold the last snapshot taken before the reset.
-     - The core takes a full copy of the ring registers, which loads at most 8 ring cycles plus 13 ``clk`` cycles (55.3 ns) after the first edge at which ``rst_n`` is sampled high, in the worst case of section Configuration writes. Every ``ren_ready`` stays low until the second edge after the copy loads, or the third when the copy's ranges differ from the defaults. The core then runs with the values that the ring reads back. The first copy always reloads the headroom, which holds grants off as for any change of caps. Status bit 2 reads 0 until about 3 ring cycles after the copy loads, and bit 0 reads 1 until then. A return in the first cycle finds nothing held, so it is dropped and sets ``RET_ERR``. Once a snapshot taken after the reset arrives, held counts read 0, free counts the pool size, occupancy 0, and the ``clk``-domain flags 0.
+     - The core takes a full copy of the ring registers, which loads at most 8 ring cycles plus 13 ``clk`` cycles (55.3 ns) after the first edge at which ``rst_n`` is sampled high, in the worst case of section Configuration writes. Every ``ren_ready`` stays low until the second edge after the copy loads, or the third when the copy's ranges differ from the defaults. The core then runs with the values that the ring reads back. The first copy always reloads the headroom, which holds grants off as for any change of caps. Status bit 2 reads 0 until about 3 ring cycles after the copy loads, and bit 0 reads 1 until then. A core reset whose copy loads less than one ring cycle after the reset began may not show in bits 0 and 2. A return in the first cycle finds nothing held, so it is dropped and sets ``RET_ERR``. Once a snapshot taken after the reset arrives, held counts read 0, free counts the pool size, occupancy 0, and the ``clk``-domain flags 0.
    * - ``ring_rst_n`` alone
      - ``ring_out_valid`` and ``ring_out_data`` are low and ``ring_in_*`` is ignored. Packets that arrive are lost. The core keeps running on its copy, and rename, dispatch and returns carry on.
      - The ring registers hold their defaults, and the first slot after the reset is handled normally. The defaults reach the core with the next copy, caps and reserves at once and ranges under the range rule, so ``ren_ready`` may be low while the queues drain. That copy always reloads the headroom registers, so no grant is made for two cycles, even when no value changed. Ranges wait for an empty core only if the defaults differ from the ranges in force. The ring-domain flags are clear, status bit 0 reads 1 until that copy is acknowledged, and the snapshot registers read their reset values until the next snapshot arrives.

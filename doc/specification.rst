@@ -86,7 +86,7 @@ There is one pool per resource. Each holds the free count, the count held by eac
 Stall arbiter
 ~~~~~~~~~~~~~
 
-Each thread has a look-ahead window with the classes of its next 32 queued micro-ops at most. Thirty-two entries hold the eight being granted and the three refills that can be under way, so a lone thread that drains a backlog from the banks is granted eight a cycle. The window is appended from the input register at E1 while it holds the thread's whole queue, and otherwise refilled from the class arrays, eight entries for one thread a cycle, only from rows already written. A refill is issued only for the room that the window will have after the refills already under way. It takes two register stages: the class-array row register loads at the issuing edge n, the classes read and rotated into queue order load a landing register at n+1, and the window takes them at n+2. Every cycle the arbiter finds k for every thread, picks one thread, and loads the grant register. It grants one thread a cycle at most.
+Each thread has a look-ahead window with the classes of its next 32 queued micro-ops at most. Thirty-two entries hold the eight being granted and the three refills that can be under way, so a lone thread that drains a backlog from the banks is granted eight a cycle. The window is appended from the input register at E1 while it holds the thread's whole queue, and otherwise refilled from the class arrays, eight entries for one thread a cycle, only from rows already written. A refill is issued only for the room that the window will have after the refills already under way. Refills go round robin among the threads that have micro-ops queued outside their window and room in it, so each such thread gets a refill at least once in four cycles. It takes two register stages: the class-array row register loads at the issuing edge n, the classes read and rotated into queue order load a landing register at n+1, and the window takes them at n+2. Every cycle the arbiter finds k for every thread, picks one thread, and loads the grant register. It grants one thread a cycle at most.
 
 Ring stop and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -219,7 +219,7 @@ Returns are registered at the port at edge n and applied at edge n+1, so a retur
 Reload
 ~~~~~~
 
-When the ``clk`` copy of the caps or reserves changes, the headroom is reloaded from its definition. The copy loads at an edge A together with the reload request (``cfg_recompute``), so the pools never hold new caps against old headroom. Grants are held off in the two cycles that begin at A and A+1, so no grant register loads at A+1 or A+2. In the first of these cycles each pool reloads every thread's gap from the held count after that cycle's accepted returns, with the grant that loaded at A included. That grant is then applied, so the pending registers are 0 in the second cycle. There each pool reloads thread t's shared room as the free count, plus t's change from that cycle's returns by the rules above (its own accepted returns and the spare part of the others'), less the other threads' unmet reserves at the start of the cycle, which it takes from the gap register. Returns that refill a reserve in that cycle therefore add nothing to the other threads' shared room. The saturated rooms follow from the reloaded values. The check uses the new values from A+2 on, so the first grant made with them loads at A+3. A grant that loads at A was decided on the old rooms. No grant uses a mix of old and new values. Returns keep being applied during the reload.
+When a copy carries an accepted write to a cap or reserve, also one of the value already held, the headroom is reloaded from its definition. The copy loads at an edge A together with the reload request (``cfg_recompute``), so the pools never hold new caps against old headroom. Grants are held off in the two cycles that begin at A and A+1, so no grant register loads at A+1 or A+2. In the first of these cycles each pool reloads every thread's gap from the held count after that cycle's accepted returns, with the grant that loaded at A included. That grant is then applied, so the pending registers are 0 in the second cycle. There each pool reloads thread t's shared room as the free count, plus t's change from that cycle's returns by the rules above (its own accepted returns and the spare part of the others'), less the other threads' unmet reserves at the start of the cycle, which it takes from the gap register. Returns that refill a reserve in that cycle therefore add nothing to the other threads' shared room. The saturated rooms follow from the reloaded values. The check uses the new values from A+2 on, so the first grant made with them loads at A+3. A grant that loads at A was decided on the old rooms. No grant uses a mix of old and new values. Returns keep being applied during the reload.
 
 A reload also follows every core reset (the pools hold grants off for the first two cycles after it), the first copy after every core reset, and the first copy after every ring reset, whether or not a value changed. A core reset clears the pending registers with the counts, so the reload after it has no pending grant. Two copies that load in consecutive cycles each start the sequence, and the hold-offs overlap.
 
@@ -285,7 +285,7 @@ The table gives the worst cases, with c for a ``clk`` cycle (1.176 ns) and r for
      - 13c + 8r = 55.3 ns
      -
 
-Caps and reserves are applied as soon as the copy lands, with the reload of section Credit pools and headroom. A changed range is applied only when every thread's queue, input register and staging are empty and every ``ren_ready`` is low, so that no group can arrive at the edge that moves the tails. While a range change waits, every ``ren_ready`` is held low so that the queues drain. Then all ranges change together and every head and tail moves to its new base. A range change therefore waits for as long as the queued micro-ops wait for credits.
+Caps and reserves are applied as soon as the copy lands, with the reload of section Credit pools and headroom. A changed range is applied only when every thread's queue, input register and staging are empty and every ``ren_ready`` is low, so that no group can arrive at the edge that moves the tails. While a range change waits, every ``ren_ready`` is held low so that the queues drain. Then all ranges change together and every head and tail moves to its new base. The arbiter restarts as after a core reset (section Reset behaviour). A range change therefore waits for as long as the queued micro-ops wait for credits.
 
 After every core reset the ``clk`` copy holds the default values and is invalid. The ``clk`` side takes the next copy that the loop brings, and holds every ``ren_ready`` low until it has loaded. ``ren_ready`` can rise two edges after the copy loads, because ``hold_ready`` and ``ren_ready`` are registers. If the ranges in the copy differ from the defaults, they are applied on the empty core one edge after the copy loads, and ``ren_ready`` can rise one edge later than otherwise.
 
@@ -293,7 +293,7 @@ After every core reset the ``clk`` copy holds the default values and is invalid.
 Reset behaviour
 ---------------
 
-``rst_n`` is the core reset, which also resets dispatch, the ROB, the load-store queue and the schedulers, so no credit is outstanding after it. It clears the pipeline, windows, pointers, occupancy and grant state, sets every held count to 0 and every free count to the pool size, returns the ``clk`` copy to the defaults and invalidates it, and clears the ``clk``-domain error flags. The macro and class array contents are not reset, because no row is read before it has been written. The ring registers keep their values and reach the core through the forced copy.
+``rst_n`` is the core reset, which also resets dispatch, the ROB, the load-store queue and the schedulers, so no credit is outstanding after it. It clears the pipeline, windows, pointers, occupancy and grant state, sets every held count to 0 and every free count to the pool size, returns the ``clk`` copy to the defaults and invalidates it, and clears the ``clk``-domain error flags. A core reset, and every application of new ranges, clears the loss counters and starts the round robin at thread 1, as if thread 0 had been granted last. The macro and class array contents are not reset, because no row is read before it has been written. The ring registers keep their values and reach the core through the forced copy.
 
 ``ring_rst_n`` resets the ring registers to their defaults, the ring-domain error flags, the snapshot and the ring side of the handshake. The core keeps running on its copy. The defaults reach the core with the next copy, caps and reserves at once and ranges under the range rule. That copy always reloads the headroom registers, and the ranges wait for an empty core only if the defaults differ from the ranges in force.
 
