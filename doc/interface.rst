@@ -292,7 +292,7 @@ Each slot sampled at a ``ring_clk`` edge leaves at ``ring_out_*`` one ring cycle
 * A read becomes op 10 with data equal to the register.
 * A write becomes op 11 with data[31] set when the write was refused and data[30:0] equal to the register after the write.
 
-Every other packet passes unchanged, including responses that carry this stop's number. The stop answers in this way whether ``clk`` runs or not, and whether the core is in reset or not.
+Every other packet passes unchanged, including responses that carry this stop's number. The stop answers in this way whether ``clk`` runs or not, and whether the core is in reset or not. This holds from power-up with ``clk`` stopped high or low, because every root of the ring tree passes ``ring_clk`` while ``test_mode`` is low.
 
 Register map
 ~~~~~~~~~~~~

@@ -357,9 +357,9 @@ The core tree and the ring tree each have four group roots, built by ``raq_shift
 
 The scan stage of the flow moves each register after placement onto the root of its slice's group, on its own tree. A slot clock gate whose registers lie in several groups is cloned once for each further group, with the same enable and test enable, and placed among that group's registers. The macros stay on ``core_group_clock[0]``. The stage then checks that every flip-flop hangs on its group's root, directly or through one clock gate, and that roots 1 to 3 have loads, and it writes the chain and shift-group definitions for the test flow (``reports/scan_chains.txt``).
 
-The delay line has three equal steps (``raq_clock_delay``), tapped after each step, so that tap g is the core tree's clock delayed by g steps and tap 0 is the clock itself. The ring roots take taps 1 to 3 of the same line and their own clock as tap 0. In shift both root multiplexers pass ``scan_clk``, so both trees see the same edges. Run 11's tree, with a line for each tree, read 354.8 ps between a core group and the next ring group at FF with the shift constraints' derates, because nothing of either line was common to the pair. Group g's root is a glitch-free switch (``raq_clock_switch``) between the aligned clock and tap g. It selects the tap while ``test_mode`` and ``scan_en`` are both high, and the aligned clock otherwise. Group 0's switch chooses between two copies of the same clock, which keeps its insertion delay equal to the other roots'. In ``func`` and ``capture`` the four roots of a tree therefore carry the same clock and are balanced with each other by the clock tree. The clock tree is built only below the group roots and the clock gates. The switches and delay lines above them stay as synthesized, because a tree builder that balances them pads the aligned branches with delay buffers until they match the delay line (about 400 ps on group 0's branch in a trial), which undoes the stagger.
+The delay line has three equal steps (``raq_clock_delay``), tapped after each step, so that tap g is the core tree's clock delayed by g steps and tap 0 is the clock itself. The ring roots take taps 1 to 3 of the same line and their own clock as tap 0. In shift both root multiplexers pass ``scan_clk``, so both trees see the same edges. Run 11's tree, with a line for each tree, read 354.8 ps between a core group and the next ring group at FF with the shift constraints' derates, because nothing of either line was common to the pair. Group g's root is a glitch-free switch (``raq_clock_switch``) between the aligned clock and tap g. It selects the tap while ``test_mode`` and ``scan_en`` are both high, and the aligned clock otherwise. Outside test mode the delayed branch is closed by ``test_mode`` itself, so a ring root passes ``ring_clk`` even while ``clk`` is stopped and holds its taps at either level. Group 0's switch chooses between two copies of the same clock, which keeps its insertion delay equal to the other roots'. In ``func`` and ``capture`` the four roots of a tree therefore carry the same clock and are balanced with each other by the clock tree. The clock tree is built only below the group roots and the clock gates. The switches and delay lines above them stay as synthesized, because a tree builder that balances them pads the aligned branches with delay buffers until they match the delay line (about 400 ps on group 0's branch in a trial), which undoes the stagger.
 
-The switch is two clock gates whose outputs are combined by an OR gate. Each gate is a latch that is transparent while its own clock is low, followed by an AND gate, so that its enable can change only while its own clock is low. The aligned gate's latch takes the select, and the delayed gate's latch takes the aligned latch's output, not the select itself. The gates are built from plain latches and AND gates, not from the kit's integrated clock gates, because OpenSTA passes no rising edge through an integrated clock gate whose enable is held at 1, which would leave every register behind the switch untimed.
+The switch is two clock gates whose outputs are combined by an OR gate. Each gate is a latch that is transparent while its own clock is low, followed by an AND gate, so that its enable can change only while its own clock is low. The aligned gate's latch takes the select, and the delayed gate's latch takes the aligned latch's output, not the select itself. The delayed latch's output passes through an AND gate with ``test_mode`` before it enables its gate, because a latch can come up at 1 and opens only while its own clock is low. The gate is on the enable and not on the clock path, so every root keeps the same insertion delay. The gates are built from plain latches and AND gates, not from the kit's integrated clock gates, because OpenSTA passes no rising edge through an integrated clock gate whose enable is held at 1, which would leave every register behind the switch untimed.
 
 Change of ``scan_en``
 ~~~~~~~~~~~~~~~~~~~~~

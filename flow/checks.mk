@@ -1,6 +1,6 @@
 # Project checks beside sign-off
 
-.PHONY: four-state four-state-bad check-targets check-targets-bad
+.PHONY: four-state four-state-bad ring-roots-sim ring-roots-sim-bad check-targets check-targets-bad check-slvt check-slvt-bad
 
 TARGETS_ODB = $(BUILD_DIR)/3_1_scan.odb
 
@@ -17,18 +17,47 @@ four-state-bad:
 	grep -q '^FOUR-STATE FAIL ren_ready is unknown' $(LOGS)/four_state_bad.log
 	@echo "four-state-bad: the simulation rejected the broken copy as expected"
 
-# Hold the scan-swapped floorplan to the SLVT share and starting utilization targets
+# Simulate both trees' group roots from power-up and require every root to pass its clock
+ring-roots-sim:
+	@mkdir -p $(LOGS)
+	$(PROJECT_DIR)/scripts/ring_roots_sim.sh 2>&1 | tee $(LOGS)/ring_roots_sim.log; test $${PIPESTATUS[0]} -eq 0
+
+# Show that the simulation catches a switch whose delayed branch passes outside test mode: it must exit 1
+ring-roots-sim-bad:
+	@mkdir -p $(LOGS)
+	$(PROJECT_DIR)/scripts/ring_roots_sim.sh --switch $(PROJECT_DIR)/tests/cases/ring_roots_unqualified_switch.sv 2>&1 \
+		| tee $(LOGS)/ring_roots_sim_bad.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q '^RING-ROOTS FAIL func, clk parked high, both latches up at 1: ring root 1 took 0 rising edges' \
+		$(LOGS)/ring_roots_sim_bad.log
+	@echo "ring-roots-sim-bad: the simulation rejected the unqualified switch as expected"
+
+# Hold the scan-swapped floorplan to the starting utilization target
 check-targets: $(TARGETS_ODB)
 	@mkdir -p $(LOGS)
-	TARGETS_DB=$(TARGETS_ODB) $(OPENROAD) $(PROJECT_DIR)/scripts/check_targets.tcl 2>&1 \
+	TARGETS_DB=$(TARGETS_ODB) TARGETS_ITEMS=starting_utilization $(OPENROAD) $(PROJECT_DIR)/scripts/check_targets.tcl 2>&1 \
 		| tee $(LOGS)/check_targets.log; test $${PIPESTATUS[0]} -eq 0
 
-# Show that the check rejects a case with too many SLVT cells and too little fill
+# Hold the delivered layout to the SLVT share, after every repair that swaps threshold voltages
+SLVT_ODB = $(FINAL_ODB)
+
+check-slvt: $(SLVT_ODB)
+	@mkdir -p $(LOGS)
+	TARGETS_DB=$(SLVT_ODB) TARGETS_ITEMS=slvt_share $(OPENROAD) $(PROJECT_DIR)/scripts/check_targets.tcl 2>&1 \
+		| tee $(LOGS)/check_slvt.log; test $${PIPESTATUS[0]} -eq 0
+
+# Show that the SLVT check alone rejects the case with too many SLVT cells
+check-slvt-bad:
+	@mkdir -p $(LOGS)
+	TARGETS_DB=$(PROJECT_DIR)/tests/cases/bad_targets.def TARGETS_ITEMS=slvt_share $(OPENROAD) \
+		$(PROJECT_DIR)/scripts/check_targets.tcl 2>&1 | tee $(LOGS)/check_slvt_bad.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q '^FAIL slvt_share' $(LOGS)/check_slvt_bad.log
+	@echo "check-slvt-bad: the check rejected the broken case as expected"
+
+# Show that the check rejects a case with too little fill
 check-targets-bad:
 	@mkdir -p $(LOGS)
-	TARGETS_DB=$(PROJECT_DIR)/tests/cases/bad_targets.def $(OPENROAD) $(PROJECT_DIR)/scripts/check_targets.tcl 2>&1 \
-		| tee $(LOGS)/check_targets_bad.log; test $${PIPESTATUS[0]} -eq 1
-	grep -q '^FAIL slvt_share' $(LOGS)/check_targets_bad.log
+	TARGETS_DB=$(PROJECT_DIR)/tests/cases/bad_targets.def TARGETS_ITEMS=starting_utilization $(OPENROAD) \
+		$(PROJECT_DIR)/scripts/check_targets.tcl 2>&1 | tee $(LOGS)/check_targets_bad.log; test $${PIPESTATUS[0]} -eq 1
 	grep -q '^FAIL starting_utilization' $(LOGS)/check_targets_bad.log
 	@echo "check-targets-bad: the check rejected the broken case as expected"
 

@@ -15,13 +15,15 @@ puts $file "endmodule"
 
 # Build the switch from plain latches and gates, not ICG cells. OpenSTA passes no rising edge through an
 # ICG whose enable is held at 1, which would leave every register behind the switch untimed.
-puts $file "module raq_clock_switch (input clk_aligned, input clk_delayed, input select, output clk_out);"
-puts $file "  wire select_aligned, select_aligned_n, select_delayed, branch_aligned, branch_delayed;"
+# The delayed latch's output is qualified with test_mode ahead of its gate, which keeps the clock path the same.
+puts $file "module raq_clock_switch (input clk_aligned, input clk_delayed, input select, input test_mode, output clk_out);"
+puts $file "  wire select_aligned, select_aligned_n, select_delayed, enable_delayed, branch_aligned, branch_delayed;"
 puts $file "  (* keep *) DLLx1_ASAP7_75t_$vt aligned_latch (.CLK(clk_aligned), .D(select), .Q(select_aligned));"
 puts $file "  (* keep *) INVx2_ASAP7_75t_$vt aligned_invert (.A(select_aligned), .Y(select_aligned_n));"
 puts $file "  (* keep *) AND2x2_ASAP7_75t_$vt aligned_gate (.A(clk_aligned), .B(select_aligned_n), .Y(branch_aligned));"
 puts $file "  (* keep *) DLLx1_ASAP7_75t_$vt delayed_latch (.CLK(clk_delayed), .D(select_aligned), .Q(select_delayed));"
-puts $file "  (* keep *) AND2x2_ASAP7_75t_$vt delayed_gate (.A(clk_delayed), .B(select_delayed), .Y(branch_delayed));"
+puts $file "  (* keep *) AND2x2_ASAP7_75t_$vt delayed_qualify (.A(select_delayed), .B(test_mode), .Y(enable_delayed));"
+puts $file "  (* keep *) AND2x2_ASAP7_75t_$vt delayed_gate (.A(clk_delayed), .B(enable_delayed), .Y(branch_delayed));"
 puts $file "  (* keep *) OR2x2_ASAP7_75t_$vt combine (.A(branch_aligned), .B(branch_delayed), .Y(clk_out));"
 puts $file "endmodule"
 

@@ -4,6 +4,7 @@ module raq_clock_switch (
   input  logic clk_aligned,
   input  logic clk_delayed,
   input  logic select,
+  input  logic test_mode,
   output logic clk_out
 );
 
@@ -27,6 +28,8 @@ module raq_clock_switch (
   end
 
   // Gate each clock with its own latch and combine the branches
-  assign clk_out = (clk_aligned & !select_aligned) | (clk_delayed & select_delayed);
+  // Qualify the delayed latch with test_mode. It opens only while its tap is low and may come up at 1, and a
+  // ring root's tap stays parked whenever clk stops, which would hold the root high in func.
+  assign clk_out = (clk_aligned & !select_aligned) | (clk_delayed & select_delayed & test_mode);
 
 endmodule

@@ -51,6 +51,7 @@ module raq_shift_roots #(
     .clk_aligned (clk),
     .clk_delayed (delayed_clock[0]),
     .select      (shift),
+    .test_mode   (test_mode),
     .clk_out     (group_clock[0])
   );
 
@@ -58,6 +59,7 @@ module raq_shift_roots #(
     .clk_aligned (clk),
     .clk_delayed (delayed_clock[1]),
     .select      (shift),
+    .test_mode   (test_mode),
     .clk_out     (group_clock[1])
   );
 
@@ -65,6 +67,7 @@ module raq_shift_roots #(
     .clk_aligned (clk),
     .clk_delayed (delayed_clock[2]),
     .select      (shift),
+    .test_mode   (test_mode),
     .clk_out     (group_clock[2])
   );
 
@@ -72,6 +75,7 @@ module raq_shift_roots #(
     .clk_aligned (clk),
     .clk_delayed (delayed_clock[3]),
     .select      (shift),
+    .test_mode   (test_mode),
     .clk_out     (group_clock[3])
   );
 

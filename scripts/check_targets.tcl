@@ -15,13 +15,24 @@ proc result {ok item text} {
   }
 }
 
-# Find the design
+# Find the design and the targets to hold it to
 if {![info exists ::env(TARGETS_DB)] || ![file exists $::env(TARGETS_DB)]} {
-  puts "FAIL input: set TARGETS_DB to a database before placement, or a DEF"
+  puts "FAIL input: set TARGETS_DB to a database or a DEF"
   exit 1
 }
 set design [file normalize $::env(TARGETS_DB)]
-puts "checking $design"
+set items [expr {[info exists ::env(TARGETS_ITEMS)] ? $::env(TARGETS_ITEMS) : "slvt_share starting_utilization"}]
+if {[llength $items] == 0} {
+  puts "FAIL input: TARGETS_ITEMS names no target"
+  exit 1
+}
+foreach item $items {
+  if {$item ni {slvt_share starting_utilization}} {
+    puts "FAIL input: unknown target $item, use slvt_share or starting_utilization"
+    exit 1
+  }
+}
+puts "checking $items on $design"
 
 # Turn a DEF case into a database with the kit's LEF views
 set scratch ""
@@ -60,8 +71,12 @@ if {![regexp -line {^starting_utilization_pct: ([0-9.]+)$} $report -> utilizatio
 }
 
 # Hold SLVT to 35% of cells and the start to 52% within one point
-result [expr {$slvt_share <= 35.0}] slvt_share "$slvt_share% of cells are SLVT, at most 35% allowed"
-result [expr {abs($utilization - 52.0) <= 1.0}] starting_utilization "$utilization%, 51 to 53% allowed"
+if {"slvt_share" in $items} {
+  result [expr {$slvt_share <= 35.0}] slvt_share "$slvt_share% of cells are SLVT, at most 35% allowed"
+}
+if {"starting_utilization" in $items} {
+  result [expr {abs($utilization - 52.0) <= 1.0}] starting_utilization "$utilization%, 51 to 53% allowed"
+}
 
 puts "targets check: $failures failed"
 exit [expr {$failures > 0}]

@@ -47,7 +47,7 @@ else
   failed=$((failed + 2))
 fi
 
-# Hold the scan netlist to the starting utilization and SLVT share, and show the check failing on a bad case
+# Hold the scan netlist to the starting utilization, and show the check failing on a bad case
 if [ -f "$BUILD_DIR/3_1_scan.odb" ]; then
   make check-targets NUM_CORES="$FLOW_CORES" BUILD_DIR="$BUILD_DIR" > "$LOGS/check-targets.log" 2>&1
   record check-targets $?
@@ -58,11 +58,28 @@ fi
 make check-targets-bad NUM_CORES="$FLOW_CORES" BUILD_DIR="$BUILD_DIR" > "$LOGS/check-targets-bad.log" 2>&1
 record check-targets-bad $?
 
+# Count the SLVT share on the placed database too, as an early figure, since make signoff holds the final one to it
+if [ -f "$BUILD_DIR/3_2_place.odb" ]; then
+  make check-slvt SLVT_ODB="$BUILD_DIR/3_2_place.odb" NUM_CORES="$FLOW_CORES" BUILD_DIR="$BUILD_DIR" > "$LOGS/check-slvt.log" 2>&1
+  record check-slvt $?
+else
+  echo "ci: FAIL check-slvt, because the placed database is missing"
+  failed=$((failed + 1))
+fi
+make check-slvt-bad NUM_CORES="$FLOW_CORES" BUILD_DIR="$BUILD_DIR" > "$LOGS/check-slvt-bad.log" 2>&1
+record check-slvt-bad $?
+
 # Run the four-state simulation after reset, and show it failing on a lost reset
 make four-state NUM_CORES="$FLOW_CORES" BUILD_DIR="$BUILD_DIR" > "$LOGS/four-state.log" 2>&1
 record four-state $?
 make four-state-bad NUM_CORES="$FLOW_CORES" BUILD_DIR="$BUILD_DIR" > "$LOGS/four-state-bad.log" 2>&1
 record four-state-bad $?
+
+# Simulate the group roots from power-up, and show it failing on a switch without the test_mode qualifier
+make ring-roots-sim NUM_CORES="$FLOW_CORES" BUILD_DIR="$BUILD_DIR" > "$LOGS/ring-roots-sim.log" 2>&1
+record ring-roots-sim $?
+make ring-roots-sim-bad NUM_CORES="$FLOW_CORES" BUILD_DIR="$BUILD_DIR" > "$LOGS/ring-roots-sim-bad.log" 2>&1
+record ring-roots-sim-bad $?
 
 # Show that the floorplan check rejects a broken case
 make check-floorplan-bad NUM_CORES="$FLOW_CORES" BUILD_DIR="$BUILD_DIR" > "$LOGS/check-floorplan-bad.log" 2>&1

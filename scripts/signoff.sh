@@ -42,6 +42,7 @@ step views "${make_final[@]}" views
 step stil-check "${make_final[@]}" stil-check
 step check-floorplan "${make_final[@]}" check-floorplan
 step check-targets "${make_final[@]}" check-targets
+step check-slvt "${make_final[@]}" check-slvt
 step four-state "${make_final[@]}" four-state
 step hold-buffers "${make_final[@]}" hold-buffers HOLD_ODB="$FINAL_ODB"
 step ir-shift "${make_final[@]}" ir-shift IR_SHIFT_ODB="$FINAL_ODB"
@@ -50,6 +51,7 @@ step scan-shift-sim "${make_final[@]}" scan-shift-sim SCAN_SHIFT_ODB="$FINAL_ODB
 step shift-edges "${make_final[@]}" shift-edges SHIFT_EDGES_ODB="$FINAL_ODB"
 step check-floorplan-bad "${make_final[@]}" check-floorplan-bad
 step check-targets-bad "${make_final[@]}" check-targets-bad
+step check-slvt-bad "${make_final[@]}" check-slvt-bad
 step four-state-bad "${make_final[@]}" four-state-bad
 step hold-buffers-bad "${make_final[@]}" hold-buffers-bad
 step ir-shift-bad "${make_final[@]}" ir-shift-bad IR_SHIFT_ODB="$FINAL_ODB"

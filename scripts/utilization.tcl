@@ -1,13 +1,13 @@
 # Starting utilization
 
-# Read the scan-swapped floorplan, before placement adds any buffer
+# Read the scan-swapped floorplan by default, before placement adds any buffer
 set odb [expr {[info exists ::env(UTIL_ODB)] ? $::env(UTIL_ODB) : "$::env(BUILD_DIR)/3_1_scan.odb"}]
 puts "reading $odb"
 read_db $odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Sum standard cells and macros, leaving out taps
+# Sum standard cells and macros, leaving out taps, fill and decaps, which carry no logic
 set cells 0.0
 set macros 0.0
 set count 0
@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macros [expr {$macros + $area}]
-  } elseif {[$master getType] ne "CORE_WELLTAP" && ![string match TAPCELL* [$master getName]]} {
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     set cells [expr {$cells + $area}]
     incr count
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }

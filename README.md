@@ -125,14 +125,14 @@ Icarus Verilog, and for `make model` Debian's `rumur`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the utilization and SLVT check and the four-state reset simulation, each of the last three also on its bad case, and the bad cases of the hold-buffer check and the GDS stream |
+| `make ci` | The test command: bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the starting utilization check, the SLVT count on the placed database, the four-state reset simulation and the clock-root simulation, each of these also on its bad case, and the bad cases of the hold-buffer check and the GDS stream |
 | `make signoff` | Builds every stage to GDS, runs the sign-off command with `--record` (which rewrites `runs/signoff.csv`), writes the views and runs the project's own checks with their bad cases beside the command (outside CI; on 14 threads the flow took 4 hours 11 minutes in run 30, and the command 3 hours 44 minutes in run 22); the mode timing reports run beside the command, the IR reports and their summary after it |
 | `make views` | Writes the hand-off views under `build/raq/views`: GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and the SDC of every mode |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | The two Murphi models (outside CI, about two minutes) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make droute`, `make eco`, `make final`, `make gds` | The flow stages; each saves a database under `build/raq` |
 | `make groute-trial` | A global route of the placed database, for judging a floorplan before the tree is built |
-| `make four-state`, `make check-targets`, `make check-floorplan` | The four-state reset simulation, the utilization and SLVT check, and the floorplan and scan check |
+| `make four-state`, `make ring-roots-sim`, `make check-targets`, `make check-slvt`, `make check-floorplan` | The four-state reset simulation, the simulation of both trees' group roots from power-up with `clk` parked, the starting utilization check on the scan-swapped floorplan, the SLVT share on the final database (`SLVT_ODB` names another), and the floorplan and scan check; each has a `-bad` target that must fail |
 | `make hold-buffers`, `make ir-shift`, `make ir-capture`, `make scan-shift-sim`, `make shift-edges` | The hold-buffer area, the static IR drop at full shift activity and with every flip-flop toggling in one capture cycle, the scan shift simulation through every chain, and the shift-edge spacing at SS and FF; each has a `-bad` target that must fail |
 | `make stil`, `make stil-check` | Writes the scan test protocol (STIL) under `build/raq/handoff` from the routed chains and each group's edges at SS and FF, and shifts the final netlist through the protocol's chains; `make stil-check-bad` must fail on three broken protocols |
 | `make reports` | The hand-off reports of each mode under `build/raq/reports/modes` from the final database and the views' SPEF: setup and hold slack, worst paths, port budgets and clock arrival by tree and group at SS, TT and FF (`make timing-reports`, one session a mode and corner, 2 to 8 minutes each on 2 threads and about 40 in all), and the static IR drop of each mode (`make ir-reports`, the functional one read from sign-off's own analysis in `build/signoff/raq`), gathered in `summary.txt` |
@@ -149,7 +149,7 @@ folder the same thread count: in run 30 a report target with another count start
 | `rtl/` | The RTL, one module per file |
 | `model/` | The reference model, the macro model and the Murphi models |
 | `tb/` | The testbench |
-| `tests/` | The four-state testbench and, in `tests/cases/`, the bad inputs of the project's own checks |
+| `tests/` | The four-state, clock-root and scan shift testbenches and, in `tests/cases/`, the bad inputs of the project's own checks |
 | `constraints/` | SDC by mode |
 | `flow/` | Synthesis settings and the OpenROAD stage scripts |
 | `scripts/` | The project's own checks and the CI script |
