@@ -61,24 +61,26 @@ module raq_config_sync
   logic                          range_apply;
 
   // Synchronize the request
+  // The synchronizer has no core reset, so it still shows the ring's request when the reset ends.
   raq_sync #(
     .WIDTH (1)
   ) u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .data_in  (copy_request),
     .data_out (request_sync)
   );
 
   // Sequence the handshake
   // The copy loads one edge before the acknowledge rises, so the status sent with it already
-  // carries the flag clears of that copy.
+  // carries the flag clears of that copy. A core reset raises the acknowledge, which then falls only
+  // once the request is seen low, so the core never loads a request that the ring side has let go.
   assign copy_load = request_sync && !copy_acknowledge && !load_pulse;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_pulse <= 1'b0;
-      copy_acknowledge <= 1'b0;
+      copy_acknowledge <= 1'b1;
     end else begin
       load_pulse <= copy_load;
       if (load_pulse) begin
@@ -165,9 +167,10 @@ module raq_config_sync
   end
 
   // Apply new ranges on an empty core
-  // The empty core also has every ren_ready low, so no group can arrive at the edge that moves the tails.
+  // Wait for hold_ready as well as the empty core. The empty core has every ren_ready low now, and
+  // hold_ready keeps them low at the next edge, so no group can arrive at the edge that moves the tails.
   assign range_differs = (pending_base != cfg_base) || (pending_size != cfg_size);
-  assign range_apply = range_differs && core_empty;
+  assign range_apply = range_differs && hold_ready && core_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -74,6 +74,7 @@ module raq_ring_stop
   logic       in_flight;
   logic       copy_start;
   logic       copy_capture;
+  logic       loop_clear;
 
   // Decode the request
   logic                  request;
@@ -332,11 +333,13 @@ module raq_ring_stop
   end
 
   // Synchronize the acknowledge and the core status bits
+  // The acknowledge synchronizer has no ring reset, so the ring side never mistakes an acknowledge
+  // still on its way for one of a later copy.
   raq_sync #(
     .WIDTH (1)
   ) u_acknowledge_sync (
     .clk      (ring_clk),
-    .rst_n    (ring_rst_n),
+    .rst_n    (1'b1),
     .data_in  (copy_acknowledge),
     .data_out (acknowledge_sync)
   );
@@ -351,14 +354,16 @@ module raq_ring_stop
   );
 
   // Run the copy loop
-  // The request stays low for at least two cycles before a new copy starts. After a ring reset this
-  // lets the acknowledge synchronizer refill, and after a core reset, which drops the acknowledge
-  // early, it keeps the hold register stable until the core can no longer act on the old request.
+  // A ring reset clears the loop only while the acknowledge is high, where the request would drop
+  // anyway. A copy in flight therefore completes, and its hold register stays stable until the core
+  // has loaded it. The core holds the acknowledge high in its own reset, so both resets together
+  // start the loop from a known state.
   assign copy_start = idle_delay[1] && !copy_request && !acknowledge_sync;
   assign copy_capture = copy_request && acknowledge_sync;
+  assign loop_clear = !ring_rst_n && acknowledge_sync;
 
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (loop_clear) begin
       idle_delay <= '0;
       copy_request <= 1'b0;
     end else begin
