@@ -25,21 +25,20 @@ set_case_analysis 1 [get_ports test_mode]
 # Hold clk and ring_clk low, since test_mode deselects them at the root multiplexers and they carry no data.
 set_case_analysis 0 [get_ports {clk ring_clk}]
 
-# Hold scan_en high because every scan flip-flop shifts in this mode.
-set_case_analysis 1 [get_ports scan_en]
-
 # Hold the functional inputs as the tester does while shifting, the resets high and the rest low. They reach
 # only D pins that SE = 1 leaves unused, clock gate enables that the test enable overrides, and the macros,
-# whose enables scan_en forces low, so nothing captures them. Timed against the group clocks instead, each
-# reached all four groups, and sign-off's shift timing audit at SS had not finished after 60 minutes (run 10).
+# whose enables scan_en forces low, so nothing captures them at a shift edge. Timed against the group clocks
+# instead, each reached all four groups, and sign-off's shift timing audit at SS had not finished after 60
+# minutes (run 10).
 # Resets held low would block the paths between the trees that the hold exceptions below name. The rename
 # controls stay timed, because they reach the input stage's clock gate enables, and held they would leave those
 # registers and all behind them unclocked.
 set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 set_case_analysis 0 [get_ports {ren_uop[*] crd_* ring_stop_id[*] ring_in_*}]
 
-# Hold the group switches' latched selects at 1, as scan_en holds them, so that each root passes its delayed
-# clock only. OpenSTA carries no constant through a latch, and would otherwise pass both branches.
+# Hold the group switches' latched selects at 1, as scan_en high at every scan_clk rise holds them, so that each
+# root passes its delayed clock only. OpenSTA carries no constant through a latch, and would otherwise pass both
+# branches.
 set_case_analysis 1 [get_pins {u_*_shift_roots.u_switch*.aligned_latch/Q u_*_shift_roots.u_switch*.delayed_latch/Q}]
 
 # Derate cells and nets for on-chip variation
@@ -74,6 +73,13 @@ set last [at_mean_arrival [lindex $group_clock 3]]
 set held_in [get_ports {ren_valid ren_tid[*] ren_count[*]}]
 set_input_delay {*}$last -max 5000 $held_in
 set_input_delay {*}$last -min 0 $held_in
+
+# Scan enable, counted from the last group's edge as well, so that every SE pin and clock gate test enable is
+# timed for hold against its own group's delayed edge. 0.5 ns after group 3's mean edge comes before the window
+# in which the tester changes scan_en opens, at every corner, and 1.6 ns after it comes after the window closes
+# at SS. The capture constraints time the window's end at every corner.
+set_input_delay {*}$last -min 500 [get_ports scan_en]
+set_input_delay {*}$last -max 1600 [get_ports scan_en]
 
 # Functional outputs, ignored by the tester. Each must settle within 5 ns of the last group's edge, and change
 # only after the first group's edge. Counted from the first group's edge for setup too, the outputs of group 3's

@@ -103,8 +103,8 @@ Second review
    * - S3
      - A change of ``scan_en`` between the staggered edges removed the slowest group's edge at SS but not at FF, and no mode timed it.
      - moderate
-     - Each group's delayed latch takes the aligned latch's output rather than ``scan_en``, so every group acts on ``scan_en`` as sampled at the ``scan_clk`` rise that starts the period, and sees exactly one edge a period. ``scan_en`` may change at any time outside its setup and hold at that rise.
-     - ``make scan-shift-sim`` at the FF and SS steps, on a placed and a trial-tree database (the failing case was reproduced with the delayed latch on ``scan_en``: group 3 lost its edge). Not yet run on a routed database.
+     - Each group's delayed latch takes the aligned latch's output rather than ``scan_en``, so every group acts on ``scan_en`` as sampled at the ``scan_clk`` rise that starts the period, and sees exactly one edge a period. The flip-flops' ``SE`` pins and the clock gates' test enables take ``scan_en`` from the port, so it may change only in its window after group 3's last shift edge (interface specification, section Scan), which the ``shift`` and ``capture`` constraints time.
+     - ``make scan-shift-sim`` at the FF and SS steps, on a placed and a trial-tree database (the failing case was reproduced with the delayed latch on ``scan_en``: group 3 lost its edge), which also reads every chain cell after a change of ``scan_en`` and fails for a change before group 3's edge. Not yet run on a routed database.
    * - S4
      - After ``rst_n`` alone the core ran on default caps and ranges while the ring read back the programmed ones, because no copy was pending.
      - serious
@@ -207,3 +207,54 @@ Run 23 moved the pools' counts and full-width terms one cycle behind the grant. 
      - minor
      - The register table gives each register's core reset value. The pending registers clear with the counts, so the reset reload has no pending grant.
      - ``+test=resets`` (rst_n for one cycle at the edge after a bypass grant of 5 ROB entries to thread 2, which then takes all 512 entries). The pending register itself is not seen at the ports.
+
+
+Handshake reset review
+----------------------
+
+A ring reset could abandon a copy that the core side was still loading. The handshake of section Ring stop and handshake was then reviewed again against the requirements, and every reset was worked through it at each phase of the loop, with ``clk`` from 1.176 to 10 ns and with ``clk`` stopped. H1 to H3 held for the handshake as it was, and its RTL now carries the fix. H4 to H7 hold for the handshake as it is now. In the table c is a ``clk`` cycle and r a ring cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - ``clk`` stops low after the edge at which the core takes the change flag of a copy that changes nothing (0), and before the edge that loads its caps and reserves. The ring reset cleared the request and the acknowledge synchronizer, and two ring cycles after it the ring side loaded the defaults into the hold register with a flag of 1 and raised the request again. When ``clk`` restarted, the core loaded the defaults with the old flag, so no reload followed, and the ring side took the acknowledge for its new copy and cleared its flag. With a ROB reserve of 480 for idle thread 2 before the reset, thread 1 was then granted 4 of 129 queued micro-ops while the ring read back a reserve of 0.
+     - serious
+     - A ring reset leaves the request, the idle count and the acknowledge synchronizer alone, except that it clears the request and the idle count while the synchronized acknowledge is high, where the request falls anyway. The copy in flight completes from a hold register that stays stable until it is acknowledged. The reset holds the change flags at 1, so the next copy brings the defaults and reloads.
+     - ``+test=resets`` (24 ring resets of 1 to 3 ring cycles with ``clk`` stopped after each of the first 12 ``clk`` edges of the copy that follows an acknowledge. Each must leave two idle grant edges in traffic that has a grant at every edge, and thread 1 must then take 64 load queue entries after idle thread 2's reserve of 120 was reset.)
+   * - H2
+     - With ``clk`` at 6.6 to 10 ns and running, a ring reset dropped the request while the core still saw it through its synchronizer. The ring side restarted after three ring periods, before the core's three ``clk`` periods were over, so the core loaded the old copy and acknowledged the new one. The defaults then came with a later copy whose flag was 0.
+     - serious
+     - As H1. A ring reset no longer restarts the loop, so the ratio of the clock periods does not matter.
+     - ``+test=resets`` (150 ring resets of 1 to 4 ring cycles at random phases, each at a random ``clk`` period from 6.6 to 10 ns, each checked for the two idle grant edges of the reload)
+   * - H3
+     - A core reset dropped the acknowledge early. If the ring side had taken it, a core that left reset within a ring cycle could see the old request through its synchronizer, and load it up to 3c after the ring side dropped it. The ring side reloads the hold register 3r after the drop, so the core could load a copy while it changed whenever 3c plus the crossing delay exceeds 3r, which is the case for a ``clk`` period above about 4.6 ns.
+     - moderate
+     - A core reset raises the acknowledge, and the request synchronizer runs through the reset. The acknowledge falls only once the core sees the request low, so the core loads only a request that rose after that, from a hold register that is stable until the acknowledge.
+     - ``+test=resets`` (``rst_n`` alone for 6, 1 and 4 cycles in traffic). No run resets the core at a slow ``clk``.
+   * - H4
+     - Ring reset alone at each phase. Request low and the idle count running: a copy that starts at the reset's first edge takes the old registers with their old flag, and any later copy takes the defaults with a flag of 1. Request high and not yet loaded: the core loads the old values and acknowledges, and the next copy brings the defaults. Acknowledge on its way or high: the request falls at the capture or the clear, as without a reset, and the clear can delay the next copy by two ring cycles. With ``clk`` stopped the core side stays in its phase and the ring side waits, so the copy in flight completes when ``clk`` restarts.
+     - none
+     - The defaults reach the core's copy at most 14c + 7r after the first ring edge with ``ring_rst_n`` high. The worst case is a copy that starts at the reset's only edge, which is the case of a ring write that just misses a copy (14c + 8r from that edge).
+     - ``+test=resets`` (H1 and H2, and the ring resets in traffic and with requests waiting)
+   * - H5
+     - Core reset alone at each phase. Request high and not loaded: the ring side takes the raised acknowledge and captures the status registers, which hold the counts of the core's last copy before the reset. Copy loaded at the edge before the reset: the reset drops the load of its caps and the ring side takes the acknowledge. Acknowledge high: it stays high. Request and acknowledge low: the acknowledge rises and holds the next copy off until the core leaves reset.
+     - none
+     - The first copy after the reset always reloads and loads at most 8r + 7c after the first edge with ``rst_n`` high, within the 8r + 13c of section Ring stop and handshake. A flag clear in the copy that the ring side takes as acknowledged is lost, but the reset clears every core flag. The snapshot taken during the reset can show such a flag until the next snapshot.
+     - ``+test=resets`` (``rst_n`` alone in traffic, ring reads during the reset, and the copy of programmed caps and ranges after it)
+   * - H6
+     - Both resets at power-up, from any register state. The core reset raises the acknowledge, so the ring side drops any request, at the capture or at the clear, and starts no copy until the core has left reset and seen the request low. A copy that started at or before the ring reset's first edge can carry values from before that reset. If the core loads it, the next copy brings the defaults and reloads, because the ring reset holds the change flags at 1.
+     - none
+     - Once the raised acknowledge is through the synchronizer, the clear sets the request and the idle count to 0, so a simulation from unknown values also settles.
+     - The power-up of every run (``rst_n`` for 10 ``clk`` cycles and ``ring_rst_n`` for 4 ring cycles from time 0), and sign-off's gate-level runs from random and all-ones starts
+   * - H7
+     - Both resets overlapping, in either order. Ring reset inside a core reset: the raised acknowledge holds the loop in its acknowledge phase, so the first copy after the core reset starts after the ring reset's first edge and carries the defaults with a flag of 1. Core reset inside a ring reset: the core reset acts as in H5, and the clear only drops a request that is acknowledged.
+     - none
+     - As H4 to H6.
+     - ``+test=resets`` (both resets after a scan shift in traffic)

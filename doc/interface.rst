@@ -461,11 +461,11 @@ The two resets are independent. No port accepts a transfer while the logic behin
      - During reset
      - After reset
    * - ``rst_n`` alone
-     - Every ``ren_ready`` and every ``dsp_valid`` is low, and returns are ignored. Groups not yet dispatched are discarded. The ring keeps answering, ring registers keep their values and ring writes are accepted. Snapshot registers hold the last snapshot taken before the reset.
+     - Every ``ren_ready`` and every ``dsp_valid`` is low, and returns are ignored. Groups not yet dispatched are discarded. The ring keeps answering, ring registers keep their values and ring writes are accepted. Snapshots taken during the reset show the core as at its last copy before the reset, and a flag whose clear had not reached the core may read 1 in them.
      - The core takes a full copy of the ring registers, which loads at most 8 ring cycles plus 13 ``clk`` cycles (55.3 ns) after the first edge at which ``rst_n`` is sampled high, in the worst case of section Configuration writes. Every ``ren_ready`` stays low until the second edge after the copy loads, or the third when the copy's ranges differ from the defaults. The core then runs with the values that the ring reads back. The first copy always reloads the headroom, which holds grants off as for any change of caps. Status bit 2 reads 0 until about 3 ring cycles after the copy loads, and bit 0 reads 1 until then. A core reset whose copy loads less than one ring cycle after the reset began may not show in bits 0 and 2. A return in the first cycle finds nothing held, so it is dropped and sets ``RET_ERR``. Once a snapshot taken after the reset arrives, held counts read 0, free counts the pool size, occupancy 0, and the ``clk``-domain flags 0.
    * - ``ring_rst_n`` alone
      - ``ring_out_valid`` and ``ring_out_data`` are low and ``ring_in_*`` is ignored. Packets that arrive are lost. The core keeps running on its copy, and rename, dispatch and returns carry on.
-     - The ring registers hold their defaults, and the first slot after the reset is handled normally. The defaults reach the core with the next copy, caps and reserves at once and ranges under the range rule, so ``ren_ready`` may be low while the queues drain. That copy always reloads the headroom registers, so no grant is made for two cycles, even when no value changed. Ranges wait for an empty core only if the defaults differ from the ranges in force. The ring-domain flags are clear, status bit 0 reads 1 until that copy is acknowledged, and the snapshot registers read their reset values until the next snapshot arrives.
+     - The ring registers hold their defaults, and the first slot after the reset is handled normally. The defaults reach the core's copy at most 7 ring cycles plus 14 ``clk`` cycles (51.5 ns) after the first ring edge at which ``ring_rst_n`` is sampled high, and the first grant under them loads at most 3 ``clk`` cycles later (55.0 ns), in the worst case of section Configuration writes. Caps and reserves apply at once and ranges under the range rule, so ``ren_ready`` may be low while the queues drain. That copy always reloads the headroom registers, so no grant is made for two cycles, even when no value changed. Ranges wait for an empty core only if the defaults differ from the ranges in force. The ring-domain flags are clear, status bit 0 reads 1 until that copy is acknowledged, and the snapshot registers read their reset values until the next snapshot arrives.
    * - Both
      - As for each alone.
      - The core's copy is taken from the default ring registers.
@@ -490,7 +490,7 @@ In test, ``test_mode`` is high and stays high. Chains shift one position at each
      - Driven and sampled around the group's edge, c/4 steps of the delay line after the ``scan_clk`` rise
    * - ``scan_en``
      - all
-     - Sampled at the ``scan_clk`` rise, with setup and hold as in ``capture``
+     - Changes only in its window after the ``scan_clk`` rise (below)
    * - ``rst_n``, ``ring_rst_n``
      - all
      - Held high while shifting
@@ -506,9 +506,11 @@ In test, ``test_mode`` is high and stays high. Chains shift one position at each
 
 A step, measured between the earliest flip-flop edges of adjacent groups, is about 660 ps at FF and about 1,270 ps at SS in run 22 (its shift-edge check, with the shift constraints' derates). In capture all groups are clocked together at the ``scan_clk`` rise. The chain and shift-group definitions that the flow writes give each chain's group, root and flip-flops in order.
 
-Every group's clock switch acts on the value of ``scan_en`` at the ``scan_clk`` rise that starts a period. In each period every group sees exactly one edge: its delayed shift edge if ``scan_en`` was high at that rise, and the capture edge at the rise itself if it was low. ``scan_en`` may therefore change at any time in the period outside its setup and hold window at the rise, and no edge is lost or added at a change:
+Every group's clock switch acts on the value of ``scan_en`` at the ``scan_clk`` rise that starts a period. In each period every group sees exactly one edge: its delayed shift edge if ``scan_en`` was high at that rise, and the capture edge at the rise itself if it was low. The flip-flops' ``SE`` pins and the clock gates' test enables take ``scan_en`` from the port, however, so a change must also come after the last shift edge of its period. ``scan_en`` may change only from 5.5 to 6.5 ns after the ``scan_clk`` rise at the port. At such a change no edge is lost or added, and every flip-flop takes each shift edge with ``SE`` high and each capture edge with ``SE`` low:
 
 * When ``scan_en`` falls in period n, every group takes its shift edge in period n, g steps after the rise, and its capture edge at the rise that starts period n+1. Group g has 10 ns less g steps between the two at 100 MHz.
 * When ``scan_en`` rises in period n, every group takes its capture edge at the rise that starts period n and its next shift edge g steps after the rise that starts period n+1.
 
 A group therefore takes exactly as many shift edges as there are ``scan_clk`` rises at which ``scan_en`` is high. Each ``SDFH`` flip-flop inverts, so a chain of odd length returns its scan input inverted at ``scan_out``.
+
+The slow corner sets both ends of the window. At SS, group 3's latest shift edge comes 5,173.6 ps after the rise (integration notes, section Scan and shift groups), and the hold at an ``SE`` pin with its uncertainty adds under 20 ps. The ``scan_en`` net is buffered as a chain, so its nearest ``SE`` pins see a change about 0.2 ns after the port and its farthest about 3.0 ns after it. A fall must therefore come by about 7.3 ns to meet setup at the next capture edge (run 35's clock tree, with wires estimated from placement, where group 3's latest edge came at 5,009.7 ps and a change was safe from 4.85 ns). The window leaves at least 0.3 ns at its start and 0.8 ns at its end for a later layout. At FF a change is safe from 2.6 to 8.3 ns. The ``shift`` constraints time the start of the window at every ``SE`` pin and test enable against its own group's delayed edge, and the ``capture`` constraints time its end against the aligned capture edge. Both count from mean clock edges, as for every port, with figures that cover the window at both corners.

@@ -255,7 +255,7 @@ The loop is four-phase and never stops:
 3. The ring side captures the snapshot when it sees the synchronized acknowledge, and drops the request. The ``clk`` side then drops the acknowledge.
 4. The ring side starts the next copy only after the request has been low for at least two ring cycles.
 
-The ``clk`` copy loads with an enable taken from the request synchronizer, and the snapshot with an enable from the acknowledge synchronizer. The hold register and the ``clk``-side status registers have no reset, so that neither reset changes them while the other side may be sampling them. One loop takes at most 9 ``clk`` cycles plus 8 ring cycles. The loop relies on three ``clk`` periods plus the crossing delay being shorter than three ring periods at each reset. This holds at 850 and 200 MHz, and for any ``clk`` period up to 10 ns.
+The ``clk`` copy loads with an enable taken from the request synchronizer, and the snapshot with an enable from the acknowledge synchronizer. The hold register and the ``clk``-side status registers have no reset, so that neither reset changes them while the other side may be sampling them. One loop takes at most 9 ``clk`` cycles plus 8 ring cycles. Neither reset cuts a copy short. A ring reset clears the request only while the synchronized acknowledge is high, when it would fall anyway, and leaves the acknowledge synchronizer running. A core reset raises the acknowledge and keeps the request synchronizer running, and the acknowledge falls only once the request is seen low. The ``clk`` side therefore never loads a copy that the ring side has given up, and the loop relies on no relation between the two clock periods. A stopped ``clk`` only delays it.
 
 The table gives the worst cases, with c for a ``clk`` cycle (1.176 ns) and r for a ring cycle (5.0 ns), counted from the ring edge that samples the write or from the core edge of the event. The worst case is an event that just misses the start of a copy, with one extra cycle in each synchronizer for metastability. The last column leaves out that extra cycle.
 
@@ -295,7 +295,7 @@ Reset behaviour
 
 ``rst_n`` is the core reset, which also resets dispatch, the ROB, the load-store queue and the schedulers, so no credit is outstanding after it. It clears the pipeline, windows, pointers, occupancy and grant state, sets every held count to 0 and every free count to the pool size, returns the ``clk`` copy to the defaults and invalidates it, and clears the ``clk``-domain error flags. A core reset, and every application of new ranges, clears the loss counters and starts the round robin at thread 1, as if thread 0 had been granted last. The macro and class array contents are not reset, because no row is read before it has been written. The ring registers keep their values and reach the core through the forced copy.
 
-``ring_rst_n`` resets the ring registers to their defaults, the ring-domain error flags, the snapshot and the ring side of the handshake. The core keeps running on its copy. The defaults reach the core with the next copy, caps and reserves at once and ranges under the range rule. That copy always reloads the headroom registers, and the ranges wait for an empty core only if the defaults differ from the ranges in force.
+``ring_rst_n`` resets the ring registers to their defaults, the ring-domain error flags and the snapshot, and marks every register changed. A copy under way at the reset still completes, because the ring side clears its loop only while the core acknowledges. The core keeps running on its copy. The defaults reach the core with the next copy, caps and reserves at once and ranges under the range rule. That copy always reloads the headroom registers, and the ranges wait for an empty core only if the defaults differ from the ranges in force.
 
 What each reset looks like at the ports, and the first cycle after it, is given in the interface specification.
 
@@ -326,7 +326,7 @@ Clocks and modes
 
 Clock multiplexers at the roots of the core tree and the ring tree select ``scan_clk`` when ``test_mode`` is high. The crossing between ``clk`` and ``ring_clk`` is bounded with ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, never by clock groups, so that the held data of the handshake is still timed.
 
-``scan_en`` is held by case analysis in ``func`` (0) and ``shift`` (1) and left free in ``capture``, where it is timed as data at 10 ns. It is never held at one value in every mode.
+``scan_en`` is held by case analysis in ``func`` (0), and timed in ``shift`` and ``capture`` in its window after the ``scan_clk`` rise (interface specification, section Scan). It is never held at one value in every mode.
 
 
 Test
@@ -366,7 +366,7 @@ Change of ``scan_en``
 
 The aligned latch closes at the ``scan_clk`` rise that starts a period and holds the select that it sees then. The delayed latch is closed over the delayed clock's high phase and takes the aligned latch's value while the delayed clock is low, which is before the delayed edge of the same period because a group's delay (at most about 4.6 ns at SS) is shorter than the 5 ns high phase. Both gates of every group therefore act on the value of ``scan_en`` at the same ``scan_clk`` rise, like a flip-flop. In each ``scan_clk`` period every group sees exactly one edge, the delayed shift edge if ``scan_en`` was high at the rise that starts the period and the aligned capture edge if it was low. No edge is lost or added at a change.
 
-``scan_en`` may change at any time in the period, except in its setup and hold window around the ``scan_clk`` rise at the aligned latches, which the ``capture`` constraints time with ``scan_en`` as data at 10 ns. The interface specification, section Scan, gives the edges that each group sees.
+The switches alone would let ``scan_en`` change at any time outside its setup and hold at the aligned latches. Every ``SDFH`` flip-flop's ``SE`` pin and every clock gate's test enable take ``scan_en`` from the port, however, not from the switches. A fall before a group's shift edge makes that group's flip-flops load D instead of SI, and a register behind a clock gate whose own enable is low takes no edge at all. ``scan_en`` must therefore change only in the window that the interface specification, section Scan, gives after group 3's latest shift edge and before the next rise, and that section also gives the edges that each group sees. The ``shift`` constraints time ``scan_en`` as data from the ``scan_clk`` port, so that each ``SE`` pin and test enable is held against its own group's delayed edge, and the ``capture`` constraints time the same window against the aligned capture edge. The scan shift simulation fills every chain, drops ``scan_en`` at points of the last shift period and reads every chain cell before the capture edge.
 
 Hazards between groups
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -376,7 +376,7 @@ In ``shift`` each group's two roots, on the core tree and on the ring tree, carr
 * Chain links stay inside one group, so no shift path crosses groups. The link from the core tree into the ring tree in each group's last chain is timed, and it is the only one whose hold depends on the two delay lines, which vary independently under OCV. It runs from the longer tree into the shorter one, which keeps its hold.
 * The macros stay on group 0, whose edge comes first. Every macro input is launched at or after the macro's own edge, so its hold holds, and its setup loses at most three steps of the 10 ns period. The macros' enables are forced low while ``scan_en`` is high, so they capture nothing anyway.
 * The functional inputs are held by the tester while shifting, the resets high and the others low. In ``shift`` the resets, ``ren_uop``, the credit returns and the ring inputs are held by case analysis. They reach only D pins, clock-gate enables and macro inputs, none of which captures while ``scan_en`` is high. Timed against the group clocks, each of them reached all four groups, and sign-off's timing audit of ``shift`` at SS did not finish in its 60 minutes (run 10). ``ren_valid``, ``ren_tid`` and ``ren_count`` stay timed from group 3's edge, because they reach the enables of the input stage's clock gates, and held they would leave those registers, and every path behind them, unclocked (1,226 unconstrained endpoints in a trial). Their setup to groups 0 to 2 is false in ``shift``, for the same structural reason as the hold exceptions below, because the tester's 5 ns after group 3's edge leave only about 0.4 ns before group 0's next edge (run 13 read -152.8 ps).
-* Functional D paths and clock-gate enables from an earlier group to a later one, and from the ring tree to the core tree or from the core tree into the ring stop within a group, would need up to three steps of hold delay, or the difference of the two trees. They are false for hold in ``shift``. The proof is structural: ``scan_en`` is held at 1 in the mode, an ``SDFH`` flip-flop then takes SI and never D (its Liberty function is SE·SI + !SE·D), and a clock gate's test enable on ``scan_en`` overrides its enable. The floorplan check shows that every chain's flip-flops hang on their own group's root, so no SI pin is among these endpoints. Setup is still timed on all of them. Because a group's two trees share one clock, the last two kinds are false paths inside one clock, and this structural proof is what stands for them; the constraints name their ends by the ring stop's instances.
+* Functional D paths and clock-gate enables from an earlier group to a later one, and from the ring tree to the core tree or from the core tree into the ring stop within a group, would need up to three steps of hold delay, or the difference of the two trees. They are false for hold in ``shift``. The proof is structural: ``scan_en`` is 1 at every shift edge, because it changes only in its window after group 3's last edge, which the ``shift`` constraints time at every ``SE`` pin and test enable (interface specification, section Scan). An ``SDFH`` flip-flop then takes SI and never D (its Liberty function is SE·SI + !SE·D), and a clock gate's test enable on ``scan_en`` overrides its enable. The floorplan check shows that every chain's flip-flops hang on their own group's root, so no SI pin is among these endpoints. Setup is still timed on all of them. Because a group's two trees share one clock, the last two kinds are false paths inside one clock, and this structural proof is what stands for them; the constraints name their ends by the ring stop's instances.
 
 In ``capture`` the switches' delayed branches are cut where they enter the roots, because ``scan_en`` is low at every capture edge. The last shift edge before capture comes up to three steps after the ``scan_clk`` rise, so a path launched by it has up to about 4.6 ns less than the 10 ns that ``capture`` times. Capture setup slack must stay above that, which it does by a wide margin at 100 MHz.
 

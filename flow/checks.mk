@@ -116,14 +116,17 @@ SCAN_CHAINS = $(BUILD_DIR)/reports/scan_chains.txt
 SHIFT_EDGES_ODB = $(CTS_ODB)
 SHIFT_EDGES_SPEF =
 
-# Flush every chain of the netlist and count the group roots' edges across changes of scan_en
+# Flush every chain of the netlist, and read every chain cell and count the group roots' edges across changes of
+# scan_en in its window
 scan-shift-sim: $(SCAN_SHIFT_ODB)
 	@mkdir -p $(LOGS)
 	NUM_CORES=$(NUM_CORES) $(PROJECT_DIR)/scripts/scan_shift_sim.sh --db $(SCAN_SHIFT_ODB) --listing $(SCAN_CHAINS) \
 		--work $(BUILD_DIR)/scan_shift 2>&1 | tee $(LOGS)/scan_shift_sim.log; test $${PIPESTATUS[0]} -eq 0
 
-# Show that the simulation catches a flip-flop that captures instead of shifting, on chain 5 alone, and that
-# the comparison with the chain listing catches two flip-flops of chain 9 that trade places
+# Show that the simulation catches a flip-flop that captures instead of shifting, on chain 5 alone, that the
+# comparison with the chain listing catches two flip-flops of chain 9 that trade places, and that the cell reads
+# catch scan_en falling before the last group's edge at all three points and both corners, where every root
+# still sees one edge a period
 scan-shift-sim-bad: $(SCAN_SHIFT_ODB)
 	@mkdir -p $(LOGS)
 	NUM_CORES=$(NUM_CORES) $(PROJECT_DIR)/scripts/scan_shift_sim.sh --db $(SCAN_SHIFT_ODB) \
@@ -136,7 +139,14 @@ scan-shift-sim-bad: $(SCAN_SHIFT_ODB)
 		| tee $(LOGS)/scan_shift_sim_swap.log; test $${PIPESTATUS[0]} -eq 1
 	grep -q '^scan-shift: FAIL chain 9 differs from the listing at position 10:' $(LOGS)/scan_shift_sim_swap.log
 	grep -q '^scan-shift: 15 of 16 chains agree with the listing' $(LOGS)/scan_shift_sim_swap.log
-	@echo "scan-shift-sim-bad: the simulation and the listing comparison rejected both broken cases as expected"
+	NUM_CORES=$(NUM_CORES) $(PROJECT_DIR)/scripts/scan_shift_sim.sh --db $(SCAN_SHIFT_ODB) \
+		--changes $(PROJECT_DIR)/tests/cases/scan_shift_early_enable.txt --work $(BUILD_DIR)/scan_shift_bad 2>&1 \
+		| tee $(LOGS)/scan_shift_sim_early.log; test $${PIPESTATUS[0]} -eq 1
+	test $$(grep -c '^SCAN-SHIFT FAIL \(SS\|FF\), scan_en changed .* missed their last shift' $(LOGS)/scan_shift_sim_early.log) -eq 6
+	grep -q '^SCAN-SHIFT FAIL SS, scan_en changed between the edges of groups 2 and 3 .* of group 3 missed' \
+		$(LOGS)/scan_shift_sim_early.log
+	test $$(grep -c '^scan-shift: \(SS\|FF\), scan_en changed .* one edge a period at every root$$' $(LOGS)/scan_shift_sim_early.log) -eq 6
+	@echo "scan-shift-sim-bad: the simulation and the listing comparison rejected all three broken cases as expected"
 
 # Hold adjacent groups' shift edges 400 ps apart at the flip-flops, one corner a session
 shift-edges: $(SHIFT_EDGES_ODB)

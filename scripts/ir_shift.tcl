@@ -5,6 +5,10 @@ set limit_pct 3.0
 source $project/scripts/ir_common.tcl
 load_mode shift
 
+# Hold scan_en high, as it is at every shift edge, so that every clock gate passes its clock. The shift
+# constraints time it in its window instead.
+set_case_analysis 1 [get_ports scan_en]
+
 # Find the scan flip-flops
 set scan_cells [get_cells -filter "ref_name =~ SDF*" *]
 if {![llength $scan_cells]} { fail "no scan flip-flops, so the database is from before the scan stage" }

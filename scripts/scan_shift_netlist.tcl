@@ -262,6 +262,37 @@ dict for {chain entry} $chains {
 }
 close $order
 
+# Write a module that reads every chain cell's state for the testbench. A cell's scan bit is the value that it
+# took at SI, the inverse of QN, and its inversion is the parity from scan_in to that SI.
+set cell_probes [open $work/chain_cells.v w]
+puts $cell_probes "`timescale 1ns/1ps\nmodule raq_chain_cells;"
+dict for {chain entry} $chains {
+  lassign $entry length parity members parities
+  set names [lmap flop $members {string map {\\ ""} [$flop getName]}]
+  set count [llength $names]
+  if {$count == 0} continue
+  puts $cell_probes "  wire \[$count:1\] qn$chain = {[join [lmap name [lreverse $names] {string cat "raq_scan_shift_tb.dut.\\" $name " .QN"}] ",\n    "]};"
+  puts $cell_probes "  localparam bit \[$count:1\] invert$chain = $count'b[join [lreverse $parities] ""];"
+  puts $cell_probes "  string name$chain \[1:$count\] = '{[join [lmap name $names {string cat \" $name \"}] ", "]};"
+}
+set functions {
+  length int chain {$count} 0
+  held logic {chain, input int position} {~qn$chain[position]} 1'bx
+  inverted bit {chain, input int position} {invert$chain[position]} 1'b0
+  name string {chain, input int position} {name$chain[position]} {""}
+}
+foreach {function type arguments body default} $functions {
+  puts $cell_probes "\n  function automatic $type ${function}(input int $arguments);\n    case (chain)"
+  dict for {chain entry} $chains {
+    set count [llength [lindex $entry 2]]
+    if {$count > 0} { puts $cell_probes "      $chain: $function = [subst -nocommands $body];" }
+  }
+  puts $cell_probes "      default: $function = $default;\n    endcase\n  endfunction"
+}
+puts $cell_probes "endmodule"
+close $cell_probes
+puts "scan-shift: wrote the cell probes of [dict size $chains] chains"
+
 # Keep the cone of everything that shifting depends on: scan inputs, enables and clocks of every scan
 # flip-flop, the scan outputs and the group roots. The rest, the functional D inputs above all, is left
 # undriven and so unknown, so that any dependence of the shift on it shows as X at a scan output.

@@ -8,6 +8,7 @@ database=""
 hook=""
 listing=""
 stil=""
+changes=""
 work=""
 full=0
 threads=${NUM_CORES:-4}
@@ -20,13 +21,14 @@ give_up() {
 }
 
 # Read the options
-usage="scripts/scan_shift_sim.sh --db ODB [--hook TCL] [--listing FILE] [--stil FILE] [--work DIR] [--full]"
+usage="scripts/scan_shift_sim.sh --db ODB [--hook TCL] [--listing FILE] [--stil FILE] [--changes FILE] [--work DIR] [--full]"
 while [ $# -gt 0 ]; do
   case "$1" in
     --db) [ $# -ge 2 ] || give_up "--db needs a database"; database=$(realpath -e "$2") || give_up "no database $2"; shift 2 ;;
     --hook) [ $# -ge 2 ] || give_up "--hook needs a file"; hook=$(realpath -e "$2") || give_up "no hook $2"; shift 2 ;;
     --listing) [ $# -ge 2 ] || give_up "--listing needs a file"; listing=$2; shift 2 ;;
     --stil) [ $# -ge 2 ] || give_up "--stil needs a protocol"; stil=$2; shift 2 ;;
+    --changes) [ $# -ge 2 ] || give_up "--changes needs a file"; changes=$(realpath -e "$2") || give_up "no file $2"; shift 2 ;;
     --work) [ $# -ge 2 ] || give_up "--work needs a folder"; work=$2; shift 2 ;;
     --full) full=1; shift ;;
     *) give_up "unknown option $1, use $usage" ;;
@@ -99,6 +101,7 @@ if [ "$status" -eq 3 ] && [ -n "$SCAN_STIL" ] && grep -q '^scan-shift: FAIL' "$w
 fi
 [ "$status" -eq 0 ] || { tail -20 "$work/netlist.log"; give_up "openroad exited with $status"; }
 [ -s "$work/raq_shift.v" ] && [ -s "$work/chains.txt" ] || give_up "the netlist step wrote no netlist"
+[ -s "$work/chain_cells.v" ] || give_up "the netlist step wrote no chain cell probes"
 if [ -s "$work/delay_cells.txt" ]; then
   SCAN_CORNER=FF SCAN_NETLIST=0 timeout 900 openroad -no_init -no_splash -exit -threads "$threads" \
     "$project/scripts/scan_shift_netlist.tcl" > "$work/delays_ff.log" 2>&1 \
@@ -211,14 +214,16 @@ if [ -n "$SCAN_STIL" ]; then
   monitor=(-s raq_protocol_cells "$work/protocol_cells.v")
 fi
 iverilog -g2012 -o "$work/scan_shift.vvp" -s raq_scan_shift_tb -Praq_scan_shift_tb.SCAN_PERIOD_NS="$scan_period" \
-  "$project/tests/raq_scan_shift_tb.sv" "$work/raq_shift.v" "$work/cells.v" "$work/clock_gates.v" "$delay_models" \
-  $macro_model "${monitor[@]}" > "$work/compile.log" 2>&1 || { head -30 "$work/compile.log"; give_up "compilation failed"; }
+  -s raq_chain_cells "$project/tests/raq_scan_shift_tb.sv" "$work/raq_shift.v" "$work/cells.v" "$work/clock_gates.v" \
+  "$delay_models" "$work/chain_cells.v" $macro_model "${monitor[@]}" > "$work/compile.log" 2>&1 || { head -30 "$work/compile.log"; give_up "compilation failed"; }
 echo "scan-shift: compiled"
 
 # Simulate
 echo "scan-shift: simulating with scan_clk at $scan_period ns"
 timeout_seconds=${SCAN_SHIFT_TIMEOUT:-900}
-timeout "$timeout_seconds" vvp -n "$work/scan_shift.vvp" +chains="$work/chains.txt" 2>&1 | tee "$work/simulate.log"
+points=()
+[ -z "$changes" ] || points=(+changes="$changes")
+timeout "$timeout_seconds" vvp -n "$work/scan_shift.vvp" +chains="$work/chains.txt" "${points[@]}" 2>&1 | tee "$work/simulate.log"
 status=${PIPESTATUS[0]}
 [ "$status" -ne 124 ] || give_up "simulation passed the time limit of $timeout_seconds s"
 [ "$status" -eq 0 ] || give_up "vvp exited with $status"

@@ -58,11 +58,6 @@ if {[info exists ::env(EDGES_NOMINAL)] && $::env(EDGES_NOMINAL) eq "1"} {
   puts "shift-edges: NOTE measuring without derates, for diagnosis only"
 }
 
-# Free scan_en for the measurement. OpenSTA passes no rising edge through a clock gate whose test enable is
-# held at 1, which would leave every flip-flop behind a slot clock gate without an edge to measure. The gate's
-# clock delay is the same either way, and the root switches keep their own case analysis on the latch outputs.
-unset_case_analysis [get_ports scan_en]
-
 # Warn when a group root drives its registers without a tree
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {

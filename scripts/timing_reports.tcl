@@ -25,8 +25,8 @@ file mkdir $out $out/liberty
 puts "reports: $mode at $corner from $::env(REPORT_DB) and $::env(REPORT_SPEF)"
 
 # Read the corner's libraries. In the run-time copy of each sequential library, the clock gates' clock arcs lose
-# their condition, because OpenSTA passes no rising edge through a gate whose test enable is held at 1 (scan_en
-# in shift), and would leave every register behind a slot clock gate without a clock.
+# their condition, because OpenSTA passes no rising edge through a gate whose test enable is held at 1, and
+# would leave every register behind a slot clock gate without a clock.
 source $platform/liberty_suppressions.tcl
 foreach vt $::env(ASAP7_USE_VT) {
   foreach group {AO OA SIMPLE INVBUF SEQ} {

@@ -45,6 +45,18 @@ modes = ["func"]
 input_ns = [0.0, 0.588]
 output_ns = [0.0, 0.588]
 
+# scan_en changes only in its window after the scan_clk rise (interface specification, section Scan): in shift
+# counted from group 3's edge for hold, in capture from the capture edge for setup
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.5, 1.6]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_ns = [5.0, 6.3]
+
 # In the test modes the tester drives and samples every port at half the 10 ns scan period
 [[timing.port]]
 name = ["*"]

@@ -7,9 +7,12 @@ module raq_scan_shift_tb;
   parameter int EXTRA_CYCLES = 64;
   parameter int SETTLE_CYCLES = 4;
   parameter int MAX_CYCLES = 4096;
+  parameter int MAX_PERIODS = 32768;
   parameter real SAMPLE_NS = 0.95 * SCAN_PERIOD_NS;
   parameter real GLITCH_NS = 0.1;
   parameter real ALIGN_NS = 0.001;
+  parameter real WINDOW_START_NS = 5.5;
+  parameter real WINDOW_END_NS = 6.5;
 
   // Delay line corner, read by the delay cell models
   bit slow_corner = 1'b1;
@@ -49,13 +52,21 @@ module raq_scan_shift_tb;
   int longest = 0;
   int failures = 0;
 
+  // Points at which scan_en changes
+  int    changes = 0;
+  string change_word [0:7];
+  real   change_value [0:7];
+  int    change_first [0:7];
+  int    change_second [0:7];
+
   // Shifted and observed bits
   logic sent [0:15][0:MAX_CYCLES-1];
   logic seen [0:15][0:MAX_CYCLES-1];
+  logic fill [0:15][0:MAX_CYCLES-1];
 
   // Root edges per scan_clk period
-  int  edge_count [0:7][0:MAX_CYCLES-1];
-  real edge_offset [0:7][0:MAX_CYCLES-1];
+  int  edge_count [0:7][0:MAX_PERIODS-1];
+  real edge_offset [0:7][0:MAX_PERIODS-1];
   real rise_time [0:7];
   int  glitches [0:7];
   bit  present [0:7];
@@ -84,7 +95,7 @@ module raq_scan_shift_tb;
     always @(posedge root[index]) begin
       int period;
       period = period_of($realtime);
-      if (period >= 0 && period < MAX_CYCLES) begin
+      if (period >= 0 && period < MAX_PERIODS) begin
         edge_count[index][period]++;
         edge_offset[index][period] = $realtime - (SCAN_PERIOD_NS / 2.0 + period * SCAN_PERIOD_NS);
       end
@@ -191,6 +202,7 @@ module raq_scan_shift_tb;
 
   // Check the edges of every root over a range of periods: one edge each, no glitch, and the offsets given
   task automatic check_periods(input string label, input int first, input int last, input int capture_index);
+    if (last >= MAX_PERIODS) give_up($sformatf("%s: period %0d is beyond the %0d that the edge counts hold", label, last, MAX_PERIODS));
     for (int index = 0; index < 8; index++) begin
       if (!present[index]) continue;
       for (int period = first; period <= last; period++) begin
@@ -218,30 +230,161 @@ module raq_scan_shift_tb;
     end
   endtask
 
-  // Drop scan_en for one capture cycle at a point of the period and raise it at the same point of the next
+  // Check that every chain cell holds the fill bit shifted into it, where last is the fill cycle of the first cell
+  task automatic check_cells(input string label, input int last);
+    int wrong_chains;
+    int wrong_cells;
+    int cells;
+    int first_chain;
+    int first_position;
+    logic first_held;
+    logic first_expected;
+    bit group_wrong [0:3];
+    string groups;
+    wrong_chains = 0;
+    wrong_cells = 0;
+    cells = 0;
+    first_chain = -1;
+    for (int group = 0; group < 4; group++) group_wrong[group] = 1'b0;
+    for (int chain = 0; chain < 16; chain++) begin
+      int errors;
+      errors = 0;
+      for (int position = 1; position <= raq_chain_cells.length(chain); position++) begin
+        logic held;
+        logic expected;
+        held = raq_chain_cells.held(chain, position);
+        expected = fill[chain][last - position + 1] ^ raq_chain_cells.inverted(chain, position);
+        cells++;
+        if (held !== expected) begin
+          errors++;
+          if (first_chain < 0) begin
+            first_chain = chain;
+            first_position = position;
+            first_held = held;
+            first_expected = expected;
+          end
+        end
+      end
+      if (errors > 0) begin
+        wrong_chains++;
+        wrong_cells += errors;
+        group_wrong[chain / 4] = 1'b1;
+      end
+    end
+    if (cells == 0) begin
+      fail($sformatf("%s: the netlist has no chain cells to read", label));
+    end else if (wrong_chains == 0) begin
+      $display("scan-shift: %s: all %0d chain cells hold their shifted bits before the capture edge", label, cells);
+    end else begin
+      groups = "";
+      for (int group = 0; group < 4; group++) begin
+        if (!group_wrong[group]) continue;
+        if (groups == "") groups = $sformatf("%0d", group);
+        else groups = $sformatf("%s, %0d", groups, group);
+      end
+      if (groups.len() == 1) groups = {"group ", groups};
+      else groups = {"groups ", groups};
+      fail($sformatf("%s: %0d of %0d chain cells in %0d chains of %s missed their last shift, first chain %0d cell %0d (%s) holds %b, expected %b",
+                     label, wrong_cells, cells, wrong_chains, groups, first_chain, first_position,
+                     raq_chain_cells.name(first_chain, first_position), first_held, first_expected));
+    end
+  endtask
+
+  // Fill every chain with known bits, drop scan_en at a point of the last shift period and read every chain cell
+  // before the capture edge, then raise scan_en at the same point of the capture period
   task automatic change_scan_en(input string corner, input string point, input real offset_ns);
     int first;
     int earlier;
-    @(posedge scan_clk);
+    int cycles;
+    string label;
+    logic [15:0] lfsr [0:15];
+    if (point == "") label = $sformatf("%s, scan_en changed at %.2f ns", corner, offset_ns);
+    else label = $sformatf("%s, scan_en changed %s (%.2f ns)", corner, point, offset_ns);
+    cycles = longest + 1;
+    for (int chain = 0; chain < 16; chain++) if (raq_chain_cells.length(chain) >= cycles) cycles = raq_chain_cells.length(chain) + 1;
+    if (cycles > MAX_CYCLES) give_up($sformatf("%0d fill cycles are more than %0d", cycles, MAX_CYCLES));
+    for (int chain = 0; chain < 16; chain++) begin
+      lfsr[chain] = 16'h5a3c ^ (16'h1f2b * (chain + 1)) ^ $rtoi(offset_ns * 1000.0);
+      if (lfsr[chain] == 16'h0000) lfsr[chain] = 16'h0001;
+    end
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      for (int chain = 0; chain < 16; chain++) begin
+        lfsr[chain] = {lfsr[chain][0], lfsr[chain][15:1]} ^ (lfsr[chain][0] ? 16'h2d00 : 16'h0000);
+        fill[chain][cycle] = lfsr[chain][15];
+        scan_in[chain] = lfsr[chain][15];
+      end
+      @(posedge scan_clk);
+      if (cycle < cycles - 1) #(SAMPLE_NS);
+    end
     first = period_of($realtime);
     #(offset_ns);
     scan_en = 1'b0;
+    #(SAMPLE_NS - offset_ns);
+    check_cells(label, cycles - 1);
     @(posedge scan_clk);
     #(offset_ns);
     scan_en = 1'b1;
     repeat (2) @(posedge scan_clk);
     #(SAMPLE_NS);
     earlier = failures;
-    check_periods($sformatf("%s, scan_en changed %s (%.2f ns)", corner, point, offset_ns), first, first + 3, 1);
+    check_periods(label, first, first + 3, 1);
     if (failures == earlier)
-      $display("scan-shift: %s, scan_en changed %s (%.2f ns): shift, capture, shift, shift, one edge a period at every root",
-               corner, point, offset_ns);
+      $display("scan-shift: %s: shift, capture, shift, shift, one edge a period at every root", label);
+  endtask
+
+  // Read the points at which scan_en changes: each line is "at NS", or "between G H" for the midpoint of core
+  // roots G and H's shift edges. Without a file, the points are the window's start, middle and end.
+  task automatic read_changes();
+    string path;
+    string line;
+    string word;
+    int file;
+    int number;
+    int first;
+    int second;
+    real offset;
+    changes = 0;
+    if (!$value$plusargs("changes=%s", path)) begin
+      change_word[0] = "at";
+      change_value[0] = WINDOW_START_NS;
+      change_word[1] = "at";
+      change_value[1] = (WINDOW_START_NS + WINDOW_END_NS) / 2.0;
+      change_word[2] = "at";
+      change_value[2] = WINDOW_END_NS;
+      changes = 3;
+      $display("scan-shift: scan_en changes at %.2f, %.2f and %.2f ns, the window's start, middle and end",
+               change_value[0], change_value[1], change_value[2]);
+      return;
+    end
+    file = $fopen(path, "r");
+    if (file == 0) give_up({"cannot open ", path});
+    number = 0;
+    while ($fgets(line, file) != 0) begin
+      number++;
+      if ($sscanf(line, "%s", word) != 1 || word.substr(0, 0) == "#") continue;
+      if ($sscanf(line, "at %f", offset) == 1) begin
+        if (offset <= 0.0 || offset >= SAMPLE_NS)
+          give_up($sformatf("line %0d of %s: %.2f ns is not inside (0, %.2f) ns", number, path, offset, SAMPLE_NS));
+        change_word[changes] = "at";
+        change_value[changes] = offset;
+      end else if ($sscanf(line, "between %d %d", first, second) == 2 && first >= 0 && second <= 3 && first < second) begin
+        change_word[changes] = "between";
+        change_first[changes] = first;
+        change_second[changes] = second;
+      end else begin
+        give_up($sformatf("line %0d of %s is neither \"at NS\" nor \"between G H\"", number, path));
+      end
+      changes++;
+      if (changes > 8) give_up($sformatf("%s lists more than 8 points", path));
+    end
+    $fclose(file);
+    if (changes == 0) give_up({path, " lists no point"});
+    $display("scan-shift: %0d points of change read from %s", changes, path);
   endtask
 
   // Check the group roots at one corner of the delay line
   task automatic check_roots(input string corner, input bit slow);
     int period;
-    real latest;
     string offsets;
     slow_corner = slow;
     repeat (SETTLE_CYCLES) @(posedge scan_clk);
@@ -252,12 +395,10 @@ module raq_scan_shift_tb;
     repeat (4) @(posedge scan_clk);
     period = period_of($realtime);
     #(SAMPLE_NS);
-    latest = 0.0;
     offsets = "";
     for (int index = 0; index < 8; index++) begin
       if (!present[index]) continue;
       shift_offset[index] = edge_offset[index][period];
-      if (shift_offset[index] > latest) latest = shift_offset[index];
       offsets = {offsets, $sformatf(", %s %.3f", root_name[index], shift_offset[index])};
     end
     $display("scan-shift: %s shift edges after the scan_clk rise (ns)%s", corner, offsets);
@@ -271,13 +412,18 @@ module raq_scan_shift_tb;
       end
     end
 
-    // Change scan_en at points across the period, away from the scan_clk rise
-    change_scan_en(corner, "early", 0.3);
-    if (present[1] && present[2])
-      change_scan_en(corner, "between the edges of groups 1 and 2", (shift_offset[1] + shift_offset[2]) / 2.0);
-    change_scan_en(corner, "after the last group's edge", latest + 0.1);
-    change_scan_en(corner, "in the middle", SCAN_PERIOD_NS / 2.0);
-    change_scan_en(corner, "late", SCAN_PERIOD_NS - 0.3);
+    // Change scan_en at each point
+    for (int index = 0; index < changes; index++) begin
+      if (change_word[index] == "at") begin
+        change_scan_en(corner, "", change_value[index]);
+      end else if (present[change_first[index]] && present[change_second[index]]) begin
+        change_scan_en(corner, $sformatf("between the edges of groups %0d and %0d", change_first[index], change_second[index]),
+                       (shift_offset[change_first[index]] + shift_offset[change_second[index]]) / 2.0);
+      end else begin
+        fail($sformatf("%s: core root %0d or %0d is missing, so scan_en was not changed between them", corner,
+                       change_first[index], change_second[index]));
+      end
+    end
   endtask
 
   initial begin
@@ -285,9 +431,10 @@ module raq_scan_shift_tb;
     for (int index = 0; index < 8; index++) begin
       rise_time[index] = -1.0;
       glitches[index] = 0;
-      for (int period = 0; period < MAX_CYCLES; period++) edge_count[index][period] = 0;
+      for (int period = 0; period < MAX_PERIODS; period++) edge_count[index][period] = 0;
     end
     read_chains();
+    read_changes();
 
     // Settle the clock switches in shift mode
     repeat (SETTLE_CYCLES) @(posedge scan_clk);

@@ -47,7 +47,7 @@ recorded in [runs/](runs/README.rst). Figures that rest on the macros' typical-o
 | Static IR drop, functional | 2.4% at peak workload | 2.25% on VDD, 1.98% on VSS (estimate, typical-only macro view) | run 30, sign-off's IR check |
 | 16 scan chains within 1% | 1% | 633 flip-flops in every chain, each ending on its port's nearest group flip-flop, 100 slices (widest 12.37 um) | run 30, `check-floorplan` |
 | Shift-edge spacing of adjacent groups | 400 ps at SS and FF | 1,098.1 ps at SS and 524.9 ps at FF between groups 1 and 2 | run 30, `shift-edges` |
-| Scan shift simulation, every chain across changes of `scan_en` | one edge a period at every root | passes at SS and FF in all five cases | run 30, `scan-shift-sim` |
+| Scan shift simulation, every chain across changes of `scan_en` in its window | every chain cell holds its last shift, one edge a period at every root | passes at SS and FF for changes at 5.5, 6.0 and 6.5 ns after the rise; fails, as it must, for changes at 1.0 ns and between the edges of groups 1 and 2 and of groups 2 and 3 | run 35's clock-tree database, `scripts/scan_shift_sim.sh` by hand |
 | Hold buffers | under 8% of cell area | 4.66% (9,118 buffers, 664.80 of 14,271.37 um2) | run 30, `hold-buffers` |
 
 ## What is closed and what is open
