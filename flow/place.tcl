@@ -116,6 +116,39 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Aim 40 ps past the ideal clock, which the clock tree's skew and its derated wires take back (run 06)
 repair_timing -setup -setup_margin 40 -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_pin_swap
 detailed_placement
+
+# Return every chain flip-flop that the repair pushed more than 1 um out of its group's slices to the middle of
+# its nearest slice, and legalize again. Slices beside the macros are only 2 um wide, and in run 35 one
+# flip-flop ended 4 um past such a slice after the repair.
+set slice_edges [[odb::dbStringProperty_find $block scan_slice_edges_um] getValue]
+set returned 0
+dict for {chain links} $chain_links {
+  set group [expr {$chain / 4}]
+  foreach flop $links {
+    set box [$flop getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set best ""
+    set distance 1e9
+    for {set index $group} {$index < [llength $slice_edges] - 1} {incr index 4} {
+      set left [lindex $slice_edges $index]
+      set right [lindex $slice_edges [expr {$index + 1}]]
+      set outside [expr {max(0.0, $left - $x, $x - $right)}]
+      if {$outside < $distance} {
+        set distance $outside
+        set best [expr {($left + $right) / 2.0}]
+      }
+    }
+    if {$distance > 1.0} {
+      set width [expr {[$box xMax] - [$box xMin]}]
+      $flop setLocation [expr {round($best * $dbu - $width / 2.0)}] [$box yMin]
+      incr returned
+    }
+  }
+}
+puts "scan slices: $returned chain flip-flops returned to their group's slices"
+if {$returned > 0} {
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 
