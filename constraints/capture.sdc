@@ -33,10 +33,10 @@ source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
 # Scan enable, which the tester changes in a window after the scan_clk rise. Counted from the mean capture edge,
-# 5.0 ns comes before the window opens and 6.3 ns after it closes, at every corner, so a fall late in it is timed
+# 5.0 ns comes before the window opens and 6.0 ns after it closes, at every corner, so a fall late in it is timed
 # for setup at the next capture edge.
 set_input_delay {*}$scan -min 5000 [get_ports scan_en]
-set_input_delay {*}$scan -max 6300 [get_ports scan_en]
+set_input_delay {*}$scan -max 6000 [get_ports scan_en]
 
 # Scan chains
 set_input_delay {*}$scan -max 5000 [get_ports {scan_in[*]}]

@@ -75,11 +75,11 @@ set_input_delay {*}$last -max 5000 $held_in
 set_input_delay {*}$last -min 0 $held_in
 
 # Scan enable, counted from the last group's edge as well, so that every SE pin and clock gate test enable is
-# timed for hold against its own group's delayed edge. 0.5 ns after group 3's mean edge comes before the window
-# in which the tester changes scan_en opens, at every corner, and 1.6 ns after it comes after the window closes
+# timed for hold against its own group's delayed edge. 0.25 ns after group 3's mean edge comes before the window
+# in which the tester changes scan_en opens, at every corner, and 1.3 ns after it comes after the window closes
 # at SS. The capture constraints time the window's end at every corner.
-set_input_delay {*}$last -min 500 [get_ports scan_en]
-set_input_delay {*}$last -max 1600 [get_ports scan_en]
+set_input_delay {*}$last -min 250 [get_ports scan_en]
+set_input_delay {*}$last -max 1300 [get_ports scan_en]
 
 # Functional outputs, ignored by the tester. Each must settle within 5 ns of the last group's edge, and change
 # only after the first group's edge. Counted from the first group's edge for setup too, the outputs of group 3's

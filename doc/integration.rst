@@ -160,7 +160,7 @@ The edges are the earliest and latest rising edge at the group's flip-flops with
 
 ``make stil-check`` shifts the final netlist through the protocol. It reads the protocol, compares every chain with the traced netlist, and simulates the shift with the protocol's lengths and inversions. While shifting, it also reads every cell's state and each ``scan_out`` at the protocol's strobe. On run 22's final database all 16 chains agree and pass. The simulation has no cell delays outside the delay line and runs its flush at the slow delay line only, so it does not check the strobe timing against clock-to-output delays. ``scan_in`` is driven at the testbench's own time, so the protocol's drive times are held only to the measured windows.
 
-Every group's clock switch samples ``scan_en`` at the ``scan_clk`` rise, but the flip-flops and clock gates take it straight from the port. Change ``scan_en`` only in the window that the interface specification, section Scan, gives after each ``scan_clk`` rise, which starts after group 3's last shift edge. With ``scan_clk`` rising at 5 ns as in ``_shift_``, lower ``scan_en`` 0.5 to 1.5 ns into the vector after the last shift vector, and raise it at the same point of the vector after the capture vector. Because the shift edges are delayed, group g's last shift edge comes g steps less than one period before the capture edge. The protocol holds no capture procedure.
+Every group's clock switch samples ``scan_en`` at the ``scan_clk`` rise, but the flip-flops and clock gates take it straight from the port. Change ``scan_en`` only in the window that the interface specification, section Scan, gives after each ``scan_clk`` rise, which starts after group 3's last shift edge. With ``scan_clk`` rising at 5 ns as in ``_shift_``, lower ``scan_en`` 0.5 to 1.2 ns into the vector after the last shift vector, and raise it at the same point of the vector after the capture vector. Because the shift edges are delayed, group g's last shift edge comes g steps less than one period before the capture edge. The protocol holds no capture procedure.
 
 The macros are disabled while ``scan_en`` is high, and scan does not test their contents.
 

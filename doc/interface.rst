@@ -506,11 +506,11 @@ In test, ``test_mode`` is high and stays high. Chains shift one position at each
 
 A step, measured between the earliest flip-flop edges of adjacent groups, is about 660 ps at FF and about 1,270 ps at SS in run 22 (its shift-edge check, with the shift constraints' derates). In capture all groups are clocked together at the ``scan_clk`` rise. The chain and shift-group definitions that the flow writes give each chain's group, root and flip-flops in order.
 
-Every group's clock switch acts on the value of ``scan_en`` at the ``scan_clk`` rise that starts a period. In each period every group sees exactly one edge: its delayed shift edge if ``scan_en`` was high at that rise, and the capture edge at the rise itself if it was low. The flip-flops' ``SE`` pins and the clock gates' test enables take ``scan_en`` from the port, however, so a change must also come after the last shift edge of its period. ``scan_en`` may change only from 5.5 to 6.5 ns after the ``scan_clk`` rise at the port. At such a change no edge is lost or added, and every flip-flop takes each shift edge with ``SE`` high and each capture edge with ``SE`` low:
+Every group's clock switch acts on the value of ``scan_en`` at the ``scan_clk`` rise that starts a period. In each period every group sees exactly one edge: its delayed shift edge if ``scan_en`` was high at that rise, and the capture edge at the rise itself if it was low. The flip-flops' ``SE`` pins and the clock gates' test enables take ``scan_en`` from the port, however, so a change must also come after the last shift edge of its period. ``scan_en`` may change only from 5.5 to 6.2 ns after the ``scan_clk`` rise at the port. At such a change no edge is lost or added, and every flip-flop takes each shift edge with ``SE`` high and each capture edge with ``SE`` low:
 
 * When ``scan_en`` falls in period n, every group takes its shift edge in period n, g steps after the rise, and its capture edge at the rise that starts period n+1. Group g has 10 ns less g steps between the two at 100 MHz.
 * When ``scan_en`` rises in period n, every group takes its capture edge at the rise that starts period n and its next shift edge g steps after the rise that starts period n+1.
 
 A group therefore takes exactly as many shift edges as there are ``scan_clk`` rises at which ``scan_en`` is high. Each ``SDFH`` flip-flop inverts, so a chain of odd length returns its scan input inverted at ``scan_out``.
 
-The slow corner sets both ends of the window. At SS, group 3's latest shift edge comes 5,173.6 ps after the rise (integration notes, section Scan and shift groups), and the hold at an ``SE`` pin with its uncertainty adds under 20 ps. The ``scan_en`` net is buffered as a chain, so its nearest ``SE`` pins see a change about 0.2 ns after the port and its farthest about 3.0 ns after it. A fall must therefore come by about 7.3 ns to meet setup at the next capture edge (run 35's clock tree, with wires estimated from placement, where group 3's latest edge came at 5,009.7 ps and a change was safe from 4.85 ns). The window leaves at least 0.3 ns at its start and 0.8 ns at its end for a later layout. At FF a change is safe from 2.6 to 8.3 ns. The ``shift`` constraints time the start of the window at every ``SE`` pin and test enable against its own group's delayed edge, and the ``capture`` constraints time its end against the aligned capture edge. Both count from mean clock edges, as for every port, with figures that cover the window at both corners.
+The slow corner sets both ends of the window. At SS, group 3's latest shift edge comes 5,173.6 ps after the rise (integration notes, section Scan and shift groups), and the hold at an ``SE`` pin with its uncertainty adds under 20 ps, so the window opens at 5.5 ns. The ``scan_en`` net is buffered as a chain, and on run 35's final layout its farthest ``SE`` pins saw a change 3.6 to 3.8 ns after the port at SS. A change must reach them before the next rise, so the latest change that met setup there was about 6.5 ns after the rise, and the window closes at 6.2 ns to leave margin for a later layout. At FF the delays are shorter at both ends. The ``shift`` constraints time the start of the window at every ``SE`` pin and test enable against its own group's delayed edge, and the ``capture`` constraints time its end against the aligned capture edge. Both count from mean clock edges, as for every port, with figures that cover the window at both corners.

@@ -50,12 +50,12 @@ output_ns = [0.0, 0.588]
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [0.5, 1.6]
+input_ns = [0.25, 1.3]
 
 [[timing.port]]
 name = ["scan_en"]
 modes = ["capture"]
-input_ns = [5.0, 6.3]
+input_ns = [5.0, 6.0]
 
 # In the test modes the tester drives and samples every port at half the 10 ns scan period
 [[timing.port]]
@@ -83,6 +83,12 @@ scheme = "other"
 from = ["u_ring_stop.*"]
 to = ["scan_out"]
 reason = "the ring flip-flops end each group's last chain, and drive its scan_out port, which the tester reads only in test mode, where every register runs on scan_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["ren_count", "ren_tid", "ren_valid"]
+modes = ["shift"]
+reason = "the tester holds the rename controls while shifting, and they reach only D pins and clock gate enables, which scan_en, high at every shift edge, leaves unused; capture times them against the capture edge"
 
 [[crossing]]
 scheme = "synchroniser"

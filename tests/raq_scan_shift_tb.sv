@@ -12,7 +12,7 @@ module raq_scan_shift_tb;
   parameter real GLITCH_NS = 0.1;
   parameter real ALIGN_NS = 0.001;
   parameter real WINDOW_START_NS = 5.5;
-  parameter real WINDOW_END_NS = 6.5;
+  parameter real WINDOW_END_NS = 6.2;
 
   // Delay line corner, read by the delay cell models
   bit slow_corner = 1'b1;
