@@ -232,6 +232,106 @@
     wait_cycles(8);
   endtask
 
+  // Give each thread one row, so an empty thread is ready only every other cycle
+  task automatic set_single_rows();
+    set_range(3, 63, 1);
+    set_range(2, 62, 1);
+    set_range(0, 61, 1);
+    set_range(1, 12, 1);
+    wait_config();
+  endtask
+
+  // Wait until thread t, grown from one row, is ready in two cycles running
+  // One row never allows that, so the new ranges are in force. The two cycles before must have every
+  // ren_ready low, because they hold the edge that moves the tails.
+  task automatic wait_wider_range(int t, string what);
+    logic [THREADS-1:0] recent [3];
+    int waited;
+    recent = '{'0, '1, '1};
+    waited = 0;
+    while (!(ren_ready[t] && recent[0][t])) begin
+      recent[2] = recent[1];
+      recent[1] = recent[0];
+      recent[0] = ren_ready;
+      tick();
+      waited++;
+      if (waited > 2000) begin
+        fail({"timed out waiting for ", what, ": ", queue_summary()});
+        return;
+      end
+    end
+    if (recent[1] != '0 || recent[2] != '0) begin
+      fail($sformatf("%s: ren_ready was %b and %b in the two cycles before thread %0d showed the new range",
+                     what, recent[2], recent[1], t));
+    end
+  endtask
+
+  // Wait until thread t is held low in two cycles running by a waiting range change
+  task automatic wait_hold(int t);
+    int low_cycles;
+    int waited;
+    low_cycles = 0;
+    waited = 0;
+    while (low_cycles < 2) begin
+      tick();
+      low_cycles = ren_ready[t] ? 0 : low_cycles + 1;
+      waited++;
+      if (waited > 400) begin
+        fail({"timed out waiting for a range change to hold rename off: ", queue_summary()});
+        return;
+      end
+    end
+  endtask
+
+  // Wait for a requested ring reset to start and end
+  task automatic wait_ring_reset();
+    @(negedge ring_clock);
+    #0.01;
+    while (ring_rst_n !== 1'b1) begin
+      @(negedge ring_clock);
+      #0.01;
+    end
+  endtask
+
+  // Look for two dispatch cycles in a row without a dispatch, which the grant hold-off of a headroom reload leaves
+  function automatic bit reload_seen(longint first, longint last);
+    for (longint d = first; d < last; d++) begin
+      bit idle;
+      idle = 1'b1;
+      for (int t = 0; t < THREADS; t++) begin
+        if (dispatched_at(t, d) != 0 || dispatched_at(t, d + 1) != 0) begin
+          idle = 1'b0;
+        end
+      end
+      if (idle) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Count the pairs of idle dispatch cycles, for the baseline of streaming traffic
+  function automatic int idle_pairs(longint first, longint last);
+    int pairs;
+    pairs = 0;
+    for (longint d = first; d < last; d++) begin
+      if (reload_seen(d, d + 1)) begin
+        pairs++;
+      end
+    end
+    return pairs;
+  endfunction
+
+  // Thread 1 must take 64 load queue entries under the default reserves, while thread 2 is idle
+  task automatic check_default_reserve(string what);
+    generate_uops(1, MIX_POOL, POOL_LQ, 8, 64);
+    ret_enable[1][POOL_LQ] = 1'b0;
+    `RAQ_WAIT(owed(1, POOL_LQ) == 64, 400, {what, ": thread 1 to take 64 load queue entries under the default reserves"})
+    ret_enable[1][POOL_LQ] = 1'b1;
+    `RAQ_WAIT(owed(1, POOL_LQ) == 0, 400, {what, ": thread 1's load queue entries to come back"})
+    generate_uops(1, MIX_ALU, POOL_ROB, 8, 1000000);
+  endtask
+
   // Stop the generators and wait until every micro-op is out and every credit back
   task automatic drain();
     for (int t = 0; t < THREADS; t++) begin

@@ -947,6 +947,8 @@
   // Ranges, wrap, ready and range changes
   task automatic test_ranges();
     int size;
+    int id;
+    logic [31:0] data;
     wait_ready();
     note("refused ranges");
     set_range(0, 0, 0, 1'b1);
@@ -1079,6 +1081,68 @@
       fail($sformatf("thread 0 took %0d micro-ops into the default 16 rows", size));
     end
     set_cap(0, POOL_ROB, ROB_ENTRIES);
+    drain();
+
+    // Grow thread 1 under traffic
+    // With one row each, an empty thread is ready only every other cycle, so a copy can land in a cycle
+    // where every ren_ready is low and the core is empty.
+    note("thread 1 grows from one row to 61 under traffic, 32 times");
+    set_single_rows();
+    set_cap(3, POOL_ROB, 8);
+    wait_config();
+    gen_idle_pct = 50;
+    generate_uops(1, MIX_ALU, POOL_ROB, 8, 1000000);
+    for (int i = 0; i < 32; i++) begin
+      id = ring_send(OP_WRITE, ADDR_RANGE + 8'd1, 32'd61);
+      wait_wider_range(1, "61 rows of thread 1");
+      ring_wait(id, data);
+      if (data[31]) begin
+        fail("range of thread 1: write of base 0, size 61 was refused");
+      end
+      set_range(1, 12, 1);
+      wait_config();
+    end
+
+    // Land a second range change just after the first applies
+    // Thread 3 keeps a group that waits for ROB credits, so the first change waits for their return. The
+    // returns start at a sweep of delays after the hold, so the first change applies from a few cycles
+    // before to just after the edge where the copy with the second lands. Thread 0 has two rows, so it is
+    // ready in every cycle until the hold and shows where the hold starts.
+    note("two range changes on consecutive copies, 8 times");
+    set_range(0, 60, 2);
+    wait_config();
+    for (int i = 0; i < 8; i++) begin
+      ret_enable[3][POOL_ROB] = 1'b0;
+      send_group(3, 8, make_group(3, 8, MIX_ALU, POOL_ROB));
+      send_group(3, 8, make_group(3, 8, MIX_ALU, POOL_ROB));
+      wait_directed();
+      wait_cycles(20);
+      set_range(1, 13, 1);
+      wait_hold(0);
+      id = ring_send(OP_WRITE, ADDR_RANGE + 8'd1, 32'd60);
+      wait_cycles(15 + i / 2);
+      ret_enable[3][POOL_ROB] = 1'b1;
+      wait_wider_range(1, "60 rows of thread 1 after a second copy");
+      ring_wait(id, data);
+      if (data[31]) begin
+        fail("range of thread 1: write of base 0, size 60 was refused");
+      end
+      set_range(1, 12, 1);
+      wait_config();
+    end
+
+    // Reset the ring under traffic, which brings back default ranges unlike those in force
+    note("ring resets under traffic restore the default ranges, 16 times");
+    for (int i = 0; i < 16; i++) begin
+      if (i > 0) begin
+        set_single_rows();
+      end
+      ring_reset_left = 3;
+      wait_wider_range(1, "default range of thread 1 after a ring reset");
+    end
+    gen_left[1] = 0;
+    gen_idle_pct = 0;
+    drain();
     final_checks();
   endtask
 
@@ -1266,6 +1330,7 @@
   task automatic test_resets();
     test_reset_core();
     test_reset_ring();
+    test_reset_ring_copy();
     test_scan_mode();
   endtask
 
@@ -1437,6 +1502,88 @@
     set_cap(2, POOL_SQ, SQ_ENTRIES);
     ring_filler_pct = 0;
     ret_jitter = 0;
+    final_checks();
+  endtask
+
+  // Ring resets against the copy loop, with clk stopped at each edge of a copy, and at slow clk periods
+  // The stop is aimed from the status read that sees the copy carrying the reserve write acknowledged. The next
+  // copy starts a few ring cycles later and carries no change, so one of the stops falls between its change flag
+  // and its caps. Every copy of the defaults must then reload, which leaves two idle grant edges in traffic that
+  // otherwise has a grant at every edge.
+  task automatic test_reset_ring_copy();
+    int reads [$];
+    logic [31:0] data;
+    real saved_period;
+    longint restarted;
+    longint started;
+    int stop_edge;
+    int length;
+    int missing;
+    saved_period = period_ns;
+    wait_ready();
+    ring_filler_pct = 0;
+    ret_jitter = 0;
+    note("ring copy: threads 0 and 1 stream groups of eight");
+    generate_uops(0, MIX_ALU, POOL_ROB, 8, 1000000);
+    generate_uops(1, MIX_ALU, POOL_ROB, 8, 1000000);
+    wait_cycles(500);
+    note($sformatf("ring copy: %0d idle pairs of dispatch cycles in 400 cycles of streaming", idle_pairs(cycle - 400, cycle - 4)));
+
+    // Stop clk after each of the first twelve edges of the copy after the acknowledge
+    missing = 0;
+    for (int trial = 0; trial < 24; trial++) begin
+      stop_edge = trial % 12;
+      length = 1 + trial % 3;
+      set_reserve(2, POOL_LQ, 120);
+      copy_phase(reads);
+      @(posedge ring_clock);
+      repeat (stop_edge) begin
+        @(posedge clk);
+      end
+      #0.05;
+      clk_stopped = 1'b1;
+      ring_reset_left = length;
+      wait_ring_reset();
+      #($urandom_range(20, 80));
+      clk_stopped = 1'b0;
+      tick();
+      restarted = cycle;
+      foreach (reads[i]) begin
+        ring_wait(reads[i], data);
+      end
+      ring_poll(ADDR_STATUS, 32'h1, 32'h0, "copy of the defaults after a ring reset with clk stopped");
+      wait_cycles(10);
+      if (!reload_seen(restarted, cycle)) begin
+        missing++;
+        fail($sformatf("ring reset of %0d cycles with clk stopped after edge %0d of a copy: no two-cycle grant hold-off in the %0d cycles after clk restarted",
+                       length, stop_edge, cycle - restarted));
+      end
+      check_default_reserve($sformatf("clk stopped after edge %0d", stop_edge));
+    end
+    note($sformatf("ring copy: %0d of 24 ring resets with clk stopped left no reload", missing));
+
+    // Reset the ring at random phases of the loop with clk between 6.6 and 10 ns
+    missing = 0;
+    for (int trial = 0; trial < 150; trial++) begin
+      period_ns = 6.6 + $urandom_range(0, 340) / 100.0;
+      length = $urandom_range(1, 4);
+      set_reserve(2, POOL_LQ, 120);
+      wait_config();
+      #($urandom_range(0, 400) / 10.0);
+      started = cycle;
+      ring_reset_left = length;
+      wait_ring_reset();
+      ring_poll(ADDR_STATUS, 32'h1, 32'h0, "copy of the defaults after a ring reset at a slow clk");
+      wait_cycles(8);
+      if (!reload_seen(started, cycle)) begin
+        missing++;
+        fail($sformatf("ring reset of %0d cycles at a clk period of %.2f ns: no two-cycle grant hold-off in the %0d cycles after it",
+                       length, period_ns, cycle - started));
+      end
+    end
+    note($sformatf("ring copy: %0d of 150 ring resets at slow clk periods left no reload", missing));
+    check_default_reserve("after the slow clk resets");
+    period_ns = saved_period;
     final_checks();
   endtask
 
