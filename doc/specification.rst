@@ -606,7 +606,7 @@ RTL freeze
 
 The RTL was frozen after commit b35bf6f. The freeze rests on three results. The loop budget's placed timing is met with the fence of run 16. Run 13's sign-off passed the bench, coverage (every line and branch), equivalence, structure and crossings on it. The four mutants that survive cannot be told apart at the ports (section Mutants). A later change to the RTL needs a reason from a report, a review or a failing test.
 
-The RTL has changed once since, in the credit pools only (commits c39d6a4 and b07245f, run 23). The reason is this line of run 22's sign-off, which the fence of run 16 had not removed because the fence is not in the flow::
+The RTL has changed since in the credit pools (commits c39d6a4 and b07245f, run 23), and in the range apply, the ring reset handshake and the clock switches (commits a1a8acd and e50cd7b, run 35), each of the last three for a test of the bench or of the clock roots that failed before it. The pools' reason is this line of run 22's sign-off, which the fence of run 16 had not removed because the fence is not in the flow::
 
     fail setup/func/SS: -0.1889 ns (at least 0), g_pool[4].u_pool.room_cap_sat[1]$_SDFF_PN0_/QN to g_pool[2].u_pool.shared_room[30]$_SDFF_PN0_/D; 1976 of 21589 endpoints miss
 

@@ -335,6 +335,16 @@ design area.
      - 0
      - 0 (detailed route)
      - not measured
+   * - 35
+     - e50cd7b (range apply on ``hold_ready``, ring reset handshake, ring roots outside test mode), from an
+       empty build folder on 12 threads; sign-off's checks in separate runs with the ``scan_en`` window
+     - GDS
+     - -164.7 (sign-off)
+     - -60.27 (sign-off)
+     - met in every mode (sign-off)
+     - 0
+     - 0, DRC and LVS pass
+     - 14,332 (standard cells, final)
 
 Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rst>`_,
 `run 03 <03-timing-driven-placement.rst>`_, `run 04 <04-slot-clock-gates.rst>`_,
@@ -357,4 +367,4 @@ Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rs
 `run 29 <29-clock-leaf-orphans.rst>`_,
 `run 30 <30-release-run.rst>`_, `run 31 <31-recurrence-fence.rst>`_,
 `run 32 <32-groute-hold-repair.rst>`_, `run 33 <33-eco-full-reroute.rst>`_,
-`run 34 <34-gate-tree-branches.rst>`_.
+`run 34 <34-gate-tree-branches.rst>`_, `run 35 <35-rtl-repairs.rst>`_.

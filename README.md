@@ -7,9 +7,9 @@ for that thread, whenever the ROB, load queue, store queue and scheduler credits
 bank ranges are set over the core's register ring. The block is one flat level, `raq`, in ASAP7 at 850 MHz,
 with functional, shift and capture modes.
 
-![Routed raq, run 30](runs/images/run30_final.png)
+![Routed raq, run 35](runs/images/run35_final.png)
 
-The picture shows the routed block of run 30 without its supply grid: the 5:1 strip with the eight macros in a
+The picture shows the routed block of run 35 without its supply grid: the 5:1 strip with the eight macros in a
 row across the middle and the centre slice without a macro. The signal wires crowd the middle third, where the
 rename and dispatch pins and both crossbars meet.
 
@@ -22,33 +22,35 @@ and every own check passed, and every bad case failed as it must ([its record](r
 Since then the RTL has changed once, in the credit pools (run 23: their counts follow the grant one cycle late, reviewed and model-checked), the floorplan keeps the frozen outline, the scan chains end next to their ports (run 24), the tree stage bounds clock leaves to 40 um and delays the gated branches (runs 26 and 29), and the ECO mends hold again on its routed wires (run 25). Run 30 built all of these together from an empty build folder with the lock beside the checkout ([its record](runs/30-release-run.rst)): the flow took 4 hours 11 minutes, about 2 hours 40 of them in the ECO, and the sign-off command passed lock, design, size, structure, placement, bench, grid, coverage, equivalence, LVS, mutants, crossings, gate simulation, DRC, power, macros, RTL match, IR drop, parasitics, electrical, corners and routing, and read the slack figures below, but its shift timing audit, which runs on one thread for over 3 hours, had not ended when the session closed, so run 30 has no verdict. Where a row below names run 30, the figure is the sign-off command's own line from that run; the other sign-off rows are still run 22's. Every figure below names the run that made it; the runs are
 recorded in [runs/](runs/README.rst). Figures that rest on the macros' typical-only Liberty are estimates.
 
+Run 35 built the RTL repairs of e50cd7b (range changes, the ring reset handshake, the ring roots outside test mode) from an empty build folder in 2 hours 34 minutes on 12 threads, and the sign-off command's checks then ran on its final database in separate `--only` runs with the constraints of the `scan_en` window ([its record](runs/35-rtl-repairs.rst)). Rows that name run 35 come from those runs. No whole sign-off run has been made on run 35, so it has no verdict.
+
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Rename rate, workload run | 8 per cycle (7.98) | 8.00 | run 22, sign-off's bench |
-| Dispatch rate, workload run | 8 per cycle (7.98) | 8.00 | run 22, sign-off's bench |
-| Latency through the banks | at most 8 cycles | 5 | run 22, sign-off's bench |
-| Latency through the bypass | at most 5 cycles | 4 | run 22, sign-off's bench |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | run 23's RTL with the bench of commit 451adc5, sign-off's mutant check |
-| Code coverage | 90% of lines and branches | 100% of lines and branches (722 lines, 287 branches) | run 23's RTL with the bench of commit 451adc5, sign-off's coverage check |
+| Rename rate, workload run | 8 per cycle (7.98) | 8.00 | run 35, sign-off's bench |
+| Dispatch rate, workload run | 8 per cycle (7.98) | 8.00 | run 35, sign-off's bench |
+| Latency through the banks | at most 8 cycles | 5 | run 35, sign-off's bench |
+| Latency through the bypass | at most 5 cycles | 4 | run 35, sign-off's bench |
+| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | run 35's RTL with the bench of commit 4c41f2d, sign-off's mutant check |
+| Code coverage | 90% of lines and branches | passes, 3 of 3 items | run 35's RTL with the bench of commit 4c41f2d, sign-off's coverage check |
 | Control outputs known after reset | none unknown | none unknown | run 30, `four-state` |
 | Cells | about 50,000 planned, 100,000 bar | 89,099 in all (`SCHED_PARTS` = 2; run 01 gives the choice) | run 23, synthesis |
 | Starting utilization | 52% | 52.16% in the frozen core of 357.97 x 71.82 um (die 26,642 um2, at most 26,650 locked) | local CI run at 17d9d39, `check-targets` |
-| SLVT share | at most 35% of cells | 16.7% | local CI run at 17d9d39, `check-targets` |
-| Setup at SS, routed and extracted | slack >= 0 | -184.8 ps, through the credit loop inside pool 0 (1,650 of 21,204 endpoints); output setup met, `scan_out[10]` included (run 22: -16.0 ps) | run 30, sign-off's slack check |
-| Hold | slack >= 0 | -2.4 ps at FF in func and -2.9 ps in capture, one endpoint each, `ren_count[0]` into `u_input_stage.in_avail[2]`; met in shift, at SS and TT in every mode, and between the ring and core trees (run 22: -5.3 and -6.1 ps, 13 endpoints each) | run 30, sign-off's slack check |
-| Setup in shift | slack >= 0 | met at every corner | run 30, sign-off's slack check |
+| SLVT share | at most 35% of cells | 17.9% of the final database's cells (16.7% before placement) | run 35, `check-slvt` |
+| Setup at SS, routed and extracted | slack >= 0 | -164.7 ps, through the credit loop between pools 2 and 3 (1,326 of 21,196 endpoints, TNS -60.27 ns); output setup met (run 30: -184.8 ps) | run 35, sign-off's slack check |
+| Hold | slack >= 0 | met in every mode at every corner, shift included, where `scan_en` in its window now times the registers behind the slot clock gates too (run 30: -2.4 ps at FF in func, -2.9 ps in capture) | run 35, sign-off's slack check |
+| Setup in shift and capture, `scan_en` window included | slack >= 0 | met at every corner | run 35, sign-off's slack check |
 | Minimum pulse width | slack >= 0 | met in every mode and corner | run 22, sign-off |
-| Slew, capacitance | Liberty's | met in every mode and corner, 19 of 19 items (run 17: 98 SE pins over at FF) | run 30, sign-off's electrical check |
+| Slew, capacitance | Liberty's | met in every mode and corner, 19 of 19 items | run 35, sign-off's electrical check |
 | Clock slew, port-register skew | 60 ps at TT; port registers within 58.8 ps of the mean | clock slew up to 50.57 ps at TT, 0 of 10,144 clock pins over, in every mode; port skew 55.7 ps at SS in func (0 of 4,245 port registers over, worst `u_input_stage.g_slot_data[0].slot_input_uop[53]`), 14.1 ps on the ring clock (run 22: 111.86 ps at 59 pins; 69.4 ps at 197 registers) | run 30's final database, sign-off's clocks check run on its own |
-| Power at the workload's steady state | (for IR) | 92.70 mW at TT (estimate, typical-only macro view) | run 30, sign-off's IR analysis |
-| Cut-line use at global route | about 70% derated (review R4) | 76.2% at cut 4 and 75.9% at cut 5, no overflow (run 22: 76.4% at cut 5) | run 30, global route |
-| Detailed route, DRC, LVS | clean | 0 router violations after the ECO's two route sessions; sign-off's DRC and LVS pass | run 30, sign-off |
-| Static IR drop, full shift activity | 3% | 1.09% (VDD), 1.25% (VSS) | run 30, `ir-shift` |
-| Static IR drop, functional | 2.4% at peak workload | 2.25% on VDD, 1.98% on VSS (estimate, typical-only macro view) | run 30, sign-off's IR check |
-| 16 scan chains within 1% | 1% | 633 flip-flops in every chain, each ending on its port's nearest group flip-flop, 100 slices (widest 12.37 um) | run 30, `check-floorplan` |
-| Shift-edge spacing of adjacent groups | 400 ps at SS and FF | 1,098.1 ps at SS and 524.9 ps at FF between groups 1 and 2 | run 30, `shift-edges` |
-| Scan shift simulation, every chain across changes of `scan_en` in its window | every chain cell holds its last shift, one edge a period at every root | passes at SS and FF for changes at 5.5, 6.0 and 6.5 ns after the rise; fails, as it must, for changes at 1.0 ns and between the edges of groups 1 and 2 and of groups 2 and 3 | run 35's clock-tree database, `scripts/scan_shift_sim.sh` by hand |
-| Hold buffers | under 8% of cell area | 4.66% (9,118 buffers, 664.80 of 14,271.37 um2) | run 30, `hold-buffers` |
+| Power at the workload's steady state | (for IR) | 91.95 mW at TT (estimate, typical-only macro view) | run 35, sign-off's power check |
+| Cut-line use at global route | about 70% derated (review R4) | 75.8% at cut 4, no overflow (run 30: 76.2%) | run 35, global route |
+| Detailed route, DRC, LVS | clean | 0 router violations after the ECO's two route sessions; sign-off's DRC, LVS, routing, equivalence and RTL match pass | run 35, sign-off |
+| Static IR drop, full shift activity | 3% | 0.96% (VDD), 1.08% (VSS) | run 35, `ir-shift` |
+| Static IR drop, functional | 2.4% at peak workload | 2.25% worst (estimate, typical-only macro view) | run 35, sign-off's IR check |
+| 16 scan chains within 1% | 1% | 633 flip-flops in every chain, 116 slices (widest 12.42 um); the check fails on one flip-flop 4.0 um outside its group's slice (pending) | run 35, `check-floorplan` |
+| Shift-edge spacing of adjacent groups | 400 ps at SS and FF | 1,135.3 ps at SS and 546.3 ps at FF between groups 0 and 1 | run 35, `shift-edges` |
+| Scan shift simulation, every chain across changes of `scan_en` in its window | every chain cell holds its last shift, one edge a period at every root | passes at SS and FF for changes at 5.50, 5.85 and 6.20 ns after the rise, all 10,128 chain cells read; fails, as it must, for changes at 1.0 ns and between the edges of groups 1 and 2 and of groups 2 and 3 | run 35, `scan-shift-sim` and its bad case |
+| Hold buffers | under 8% of cell area | 4.38% (8,601 buffers, 627.11 of 14,332.07 um2) | run 35, `hold-buffers` |
 
 ## What is closed and what is open
 
@@ -61,24 +63,26 @@ every stage but did not finish the sign-off command in the session. On run 30's 
 clocks, constrained, exceptions and sdc checks, run on their own afterwards, passed their items: clock slew
 50.57 ps at TT and port skew 55.7 ps at SS, so the tree stage of runs 26 and 29 closed run 22's clock misses, and
 their pending row is gone. The RTL was frozen after
-commit b35bf6f with the outline (core 357.97 x 71.82 um, die 360.13 x 73.98 um), and has changed since only in
-the credit pools, for run 22's setup line (the specification's RTL freeze section). A later RTL change needs a
+commit b35bf6f with the outline (core 357.97 x 71.82 um, die 360.13 x 73.98 um), and has changed since in the
+credit pools, for run 22's setup line, and in the range apply, the ring reset handshake and the clock switches,
+each for a bench or clock-root test that failed before the change (run 35; the specification's RTL freeze section). A later RTL change needs a
 reason from a report, a review or a failing test. The hand-off targets `make views`, `make stil` with
 `make stil-check`, `make reports` and `make ir-capture` write the views, the scan test protocol, the timing and
 IR reports of each mode, and the capture IR check, each tried on run 22's final database; run 30's `make signoff`
 wrote the views and ran `stil-check` and `ir-capture` on its own final database, and they passed. On run 22's block the
 sign-off command passed design, size, structure, bench, grid, placement, coverage, mutants, equivalence, LVS, macros, gate simulation, DRC, crossings, power, electrical, parasitics, corners, RTL match, IR drop, routing, constrained, exceptions, sdc and goals.
 
-Four mutants survive, and no run that the specification allows can tell them apart at the ports: an inverted
+Four mutants survive in run 35's draw, each with the reason no bench run catches it: an inverted
 constant in a pool's saturation of its shared room (equivalent), the clock-gate enable of staging slot 5 (power
-only, and sign-off's bench rules keep the testbench from counting the gated clock's edges), the core tree's shift
-select stuck at 1 (in the RTL every register sits on group 0), and bank 2's write gate on `scan_en` stuck open
-(only the macro wrapper's assertion sees it). The specification's Mutants section gives the reasoning and the
+only, and sign-off's bench rules keep the testbench from counting the gated clock's edges), the ring reset term of
+the ring stop's loop clear inverted (it only holds the idle count at 0 while the acknowledge is high, which delays
+the next copy by up to two ring cycles inside the stated worst case; no bench run yet times the loop closely enough to catch it, which is an open weakness), and bank 2's write gate on `scan_en` stuck
+open (only the macro wrapper's assertion sees it). The specification's Mutants section gives the reasoning and the
 trial run behind the last one.
 
 Open, each listed with its figure in `signoff/pending`:
-- Setup. The credit loop misses by 184.8 ps at SS in run 30 (run 22: 188.9 ps), now inside one pool, from
-  `g_pool[0].u_pool.held[3]` to `g_pool[0].u_pool.room_shared_sat[9]`. Run 23 found the one-cycle recurrence (575
+- Setup. The credit loop misses by 164.7 ps at SS in run 35 (run 30: 184.8 ps, run 22: 188.9 ps), from
+  `g_pool[2].u_pool.room_shared_sat[8]` to `g_pool[3].u_pool.room_shared_sat[12]`. Run 23 found the one-cycle recurrence (575
   registers, 17,930 cells, 1,016.3 ps of logic without wire against the 1,176 ps period) and moved the pools'
   counts and full-width rooms one grant late, which took placement from -146.7 to -126.5 ps. Run 28's registers for
   the pool path gained 174.8 ps on it but raised utilization to 55.70% and lost the block 72.7 ps. Run 31 fenced
@@ -86,28 +90,19 @@ Open, each listed with its figure in `signoff/pending`:
   the recurrence away. These are three different attempts under the current RTL that missed; run 16's fence of the
   whole loop (-49.9 ps at placement) is not in the flow. The chain ends of run 24 closed the `scan_out[10]` miss:
   output setup passes in run 30.
-- Hold. One endpoint at FF in run 30, -2.4 ps in func and -2.9 ps in capture, from `ren_count[0]` into
-  `u_input_stage.in_avail[2]`, behind the port's buffer, which the ECO's one round of routed mending left short
-  (run 22: -5.3 and -6.1 ps at 13 endpoints each); why that pin stayed short was not examined. Run 30 also showed
-  why the ECO needs about 3,700 hold buffers before its first route: the routed clock arrives up to 62.7 ps later
-  than the tree stage's estimate, mostly on the gate trees' first-level nets, and the global route's wires already
-  show it. Run 32 repairs hold at the global route instead: at the detailed route, hold at FF reads -9.7 ps with
-  119 endpoints short (run 30: -45.4 ps, 939), but setup at SS falls from -191.6 to -204.6 ps, so the repair is
-  kept out of the flow as a patch. Run 34 gave the gate trees a level above their leaves, whose nets drove up to
-  16 leaf buffers over up to 196 um: hold at the global route rose from -45.4 to -28.8 ps, but the routed block
-  read -46.4 ps at FF, capture hold between the ring and core trees fell to -34.3 ps and setup at SS to
-  -220.7 ps, so it is kept out as a patch too. In run 33 the pin in front of `in_avail[2]` ended at -9.4 ps: its
-  capture clock arrives 84 ps after the mean register arrival that the port's hold budget counts from.
+- Hold is met in run 35 in every mode at every corner. In run 30 one endpoint at FF missed by 2.4 ps, from
+  `ren_count[0]` into `u_input_stage.in_avail[2]`, whose capture clock arrives 84 ps after the mean register
+  arrival that the port's hold budget counts from. Runs 32 and 34 (hold repair at the global route, a level above
+  the gate trees' leaves) stay out of the flow as patches.
+- Scan slices. In run 35 one chain flip-flop lay 4.0 um outside its group's slice after placement's repair,
+  against the 2 um that `check-floorplan` allows. The placement stage now returns such flip-flops to their slices,
+  which placement trials at 3 and 8 threads pass, but no full layout has been built with it.
 - Cut lines (not on the pending list). Cut 4 is the worst cut at 76.2% in run 30, against the plan's 70% line,
   and the block routes clean with it.
-- Time. Run 30's `make signoff` would take about 8 hours on 14 threads: the flow took 4 hours 11 minutes, of which
-  the ECO's first route session (9,346 nets) took 113 minutes, and the sign-off command's shift timing audit at SS
-  runs on one thread for over 3 hours (3 hours 24 minutes in run 22; the four checks that wait for it took 2 hours
-  32 minutes on run 30's block, run on their own). Since run 30 the mode timing reports run beside the sign-off command instead of after it.
-  Routing every signal net again in the ECO's first session (run 33) took as long as routing its 9,346 changed
-  nets (111.1 minutes on 8 threads), because the 5,065 cells that the ECO adds, not the old wires, slow the
-  router; it gave 7.8 ps more setup at SS and stays out as a patch. The ECO gets short only with far fewer
-  cells to add, which neither run 32 nor run 34 reached.
+- Time. A whole `make signoff` still does not end in one session. The flow took 2 hours 34 minutes in run 35 on 12
+  threads (run 30: 4 hours 11 minutes on 14, 113 minutes of it in the ECO's first route session against 19.7 in
+  run 35, for a like number of changed nets), and the sign-off command's shift timing audit at SS runs on one
+  thread for over 3 hours, with the clocks, sdc, constrained and exceptions checks waiting for it.
 
 ## Release
 
