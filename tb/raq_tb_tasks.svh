@@ -243,7 +243,7 @@
 
   // Wait until thread t, grown from one row, is ready in two cycles running
   // One row never allows that, so the new ranges are in force. The two cycles before must have every
-  // ren_ready low, because they hold the edge that moves the tails.
+  // ren_ready low, because the tails move at the end of one of them.
   task automatic wait_wider_range(int t, string what);
     logic [THREADS-1:0] recent [3];
     int waited;

@@ -1088,8 +1088,6 @@
     // where every ren_ready is low and the core is empty.
     note("thread 1 grows from one row to 61 under traffic, 32 times");
     set_single_rows();
-    set_cap(3, POOL_ROB, 8);
-    wait_config();
     gen_idle_pct = 50;
     generate_uops(1, MIX_ALU, POOL_ROB, 8, 1000000);
     for (int i = 0; i < 32; i++) begin
@@ -1103,15 +1101,16 @@
       wait_config();
     end
 
-    // Land a second range change just after the first applies
-    // Thread 3 keeps a group that waits for ROB credits, so the first change waits for their return. The
-    // returns start at a sweep of delays after the hold, so the first change applies from a few cycles
-    // before to just after the edge where the copy with the second lands. Thread 0 has two rows, so it is
-    // ready in every cycle until the hold and shows where the hold starts.
-    note("two range changes on consecutive copies, 8 times");
+    // Land a second range change at the edge after the first applies
+    // Thread 3 keeps a group that waits for ROB credits, so the first change waits for their return. Thread 0
+    // has two rows, so it is ready in every cycle until the hold starts and shows that cycle. At the bench's
+    // clocks the next copy lands 22 or 23 cycles later, so the returns start after 16 or 17 cycles, two
+    // attempts each, and the first change applies at the edge before the second lands in one of them.
+    note("two range changes on consecutive copies, 6 times");
     set_range(0, 60, 2);
+    set_cap(3, POOL_ROB, 8);
     wait_config();
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 6; i++) begin
       ret_enable[3][POOL_ROB] = 1'b0;
       send_group(3, 8, make_group(3, 8, MIX_ALU, POOL_ROB));
       send_group(3, 8, make_group(3, 8, MIX_ALU, POOL_ROB));
@@ -1120,7 +1119,7 @@
       set_range(1, 13, 1);
       wait_hold(0);
       id = ring_send(OP_WRITE, ADDR_RANGE + 8'd1, 32'd60);
-      wait_cycles(15 + i / 2);
+      wait_cycles(16 + (i / 2) % 2);
       ret_enable[3][POOL_ROB] = 1'b1;
       wait_wider_range(1, "60 rows of thread 1 after a second copy");
       ring_wait(id, data);
