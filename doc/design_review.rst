@@ -237,7 +237,7 @@ A ring reset could abandon a copy that the core side was still loading. The hand
      - A core reset dropped the acknowledge early. If the ring side had taken it, a core that left reset within a ring cycle could see the old request through its synchronizer, and load it up to 3c after the ring side dropped it. The ring side reloads the hold register 3r after the drop, so the core could load a copy while it changed whenever 3c plus the crossing delay exceeds 3r, which is the case for a ``clk`` period above about 4.6 ns.
      - moderate
      - A core reset raises the acknowledge, and the request synchronizer runs through the reset. The acknowledge falls only once the core sees the request low, so the core loads only a request that rose after that, from a hold register that is stable until the acknowledge.
-     - ``+test=resets`` (``rst_n`` alone for 6, 1 and 4 cycles in traffic). No run resets the core at a slow ``clk``.
+     - ``+test=resets`` (``rst_n`` alone for 6, 1 and 4 cycles in traffic, and 32 core resets of 1 to 3 cycles moved through a copy at ``clk`` periods of 6.6 to 10 ns, each checked for the cap written just before the copy and for ``ren_ready`` within 8r + 15c). The slow case also passes on the handshake as it was, because there the stale copy's caps load after the next copy has started, so it checks the bounds rather than the fault.
    * - H4
      - Ring reset alone at each phase. Request low and the idle count running: a copy that starts at the reset's first edge takes the old registers with their old flag, and any later copy takes the defaults with a flag of 1. Request high and not yet loaded: the core loads the old values and acknowledges, and the next copy brings the defaults. Acknowledge on its way or high: the request falls at the capture or the clear, as without a reset, and the clear can delay the next copy by two ring cycles. With ``clk`` stopped the core side stays in its phase and the ring side waits, so the copy in flight completes when ``clk`` restarts.
      - none

@@ -736,11 +736,11 @@ The reference model is a transaction-level SystemVerilog model that serves as th
    * - ``+test=credits``
      - Starvation of each pool, grants and returns in one cycle at a reserve (the fill counterexample of the model checks), and returns beyond the held count. In every pool a shared room of -5 is lifted to 3 by another thread's returns, and the waiting thread must be granted exactly 3, on the expected cycle. In every pool and for every pair of waiting and reserving threads, a grant that only fills a reserve must leave the waiting thread's shared room of -8 negative, so that nothing is granted to it. In every pool and for every waiting thread, a new reserve of 1 reloads a shared room of exactly -1 while the thread waits with four micro-ops queued, and nothing more may be granted to it.
    * - ``+test=config``
-     - Refused reserves and caps, a reserve and a cap each reached exactly, a cap lowered below the held count, and repeated writes before the copy catches up. Sixteen random cap and reserve writes under traffic, among them caps just below or at the reserve last written, must each be taken or refused as the reference model predicts, and the run fails unless both outcomes occur.
+     - Refused reserves and caps, a reserve and a cap each reached exactly, a cap lowered below the held count, and repeated writes before the copy catches up. Sixteen random cap and reserve writes under traffic, among them caps just below or at the reserve last written, must each be taken or refused as the reference model predicts, and the run fails unless both outcomes occur. A cap is raised from 0 at eight ring phases of the copy loop, twice, and each first grant under it must load within 6 ring cycles plus 14 ``clk`` cycles of the write. That is the bound of the interface specification, section Configuration writes, without the extra synchronizer cycle, which the RTL simulation never takes.
    * - ``+test=ranges``
      - Refused ranges, wrap with stalls so that grants of eight start at every bank, and range changes with micro-ops queued. After a change, threads 1 to 3 wrap their moved ranges with stalls, so that window refills cross the last row of each. A ring reset with live queues returns the ranges to their defaults.
    * - ``+test=resets``
-     - Each reset alone in mid-traffic, with an access in the first cycle after it ends.
+     - Each reset alone in mid-traffic, with an access in the first cycle after it ends. Ring resets with ``clk`` stopped at each edge of a copy and at ``clk`` periods of 6.6 to 10 ns must each give the reload's two idle grant edges. Core resets moved through a copy at ``clk`` periods of 6.6 to 10 ns must each bring the cap written just before the copy, with ``ren_ready`` within the bound of the interface specification, section Resets.
    * - ``+test=ring``
      - Every cap and reserve is written with a value of its own, and the caps and reserves are read back. Every address is then read under traffic with packets for other stops. Random writes of every kind follow, and the run fails unless some are taken and some refused.
    * - ``+test=bad_inputs``

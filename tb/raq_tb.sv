@@ -11,6 +11,7 @@ module raq_tb;
   localparam int MAX_ERRORS = 20;
   localparam int HISTORY = 16;
   localparam real SCAN_PERIOD_NS = 10.0;
+  localparam real RING_PERIOD_NS = 5.0;
 
   // Class mixes of generated micro-ops
   localparam int MIX_ALU = 0;
@@ -312,7 +313,7 @@ module raq_tb;
     ring_clk = 1'b0;
     #1.337;
     forever begin
-      #2.5;
+      #(RING_PERIOD_NS / 2.0);
       ring_clk = ~ring_clk;
     end
   end

@@ -685,6 +685,109 @@
     wait_config();
   endtask
 
+  // Time the first grant under a raised cap against the bound without metastability
+  // Each write is aimed from the status read that sees a copy acknowledged and then moved one ring cycle later per
+  // trial. Eight trials cross the start of a copy, so one of them is a write that just misses it, and the latency
+  // must then rise from one trial to the next.
+  task automatic test_copy_latency();
+    real limit_ns;
+    real worst_ns;
+    limit_ns = 6.0 * RING_PERIOD_NS + 14.0 * period_ns;
+    worst_ns = 0.0;
+    note($sformatf("copy latency: ROB cap of thread 0 raised from 0 at 8 ring phases of the copy loop, limit %.2f ns",
+                   limit_ns));
+    set_cap(0, POOL_ROB, 0);
+    wait_config();
+    for (int pass = 0; pass < 2; pass++) begin
+      real previous_ns;
+      bit crossed;
+      previous_ns = 0.0;
+      crossed = 1'b0;
+      for (int offset = 0; offset < 8; offset++) begin
+        int reads [$];
+        int id;
+        real sampled_ns;
+        real edge_ns [longint];
+        real latency_ns;
+        longint first_grant;
+        logic [31:0] data;
+
+        // Queue a group that the cap of 0 holds back
+        send_group(0, 8, make_group(0, 8, MIX_ALU, POOL_ROB));
+        wait_directed();
+        wait_cycles(20);
+        if (model.queue[0].size() != 8 || owed(0, POOL_ROB) != 0) begin
+          fail($sformatf("copy latency: thread 0 holds %0d ROB entries with %0d queued at a cap of 0, expected 0 and 8",
+                         owed(0, POOL_ROB), model.queue[0].size()));
+          return;
+        end
+
+        // Find the loop's phase, then raise the cap offset ring cycles later
+        set_cap(0, POOL_ROB, 0);
+        copy_phase(reads);
+        repeat (offset) begin
+          @(posedge ring_clock);
+          #0.05;
+        end
+        id = ring_send(OP_WRITE, ADDR_CAP + 8'(POOL_ROB), 32'd64);
+        @(posedge ring_clock);
+        sampled_ns = $realtime;
+        #0.05;
+        if (ring_expect_id != id) begin
+          fail("copy latency: the cap write was not sampled at the first ring edge after it was sent");
+        end
+
+        // Record each clk edge until thread 0's first dispatch
+        first_grant = -1;
+        for (int i = 0; i < 80 && first_grant < 0; i++) begin
+          tick();
+          edge_ns[cycle] = $realtime - 0.05;
+          if (dispatched_at(0, cycle) != 0) begin
+            first_grant = cycle - GRANT_TO_DISPATCH;
+          end
+        end
+        foreach (reads[i]) begin
+          ring_wait(reads[i], data);
+        end
+        ring_wait(id, data);
+        if (data[31]) begin
+          fail("copy latency: the cap write of 64 was refused");
+        end
+        if (first_grant < 0 || !edge_ns.exists(first_grant)) begin
+          fail($sformatf("copy latency: thread 0 was not granted within 80 cycles of the cap write at offset %0d", offset));
+          return;
+        end
+
+        // Check the bound, and look for the rise that shows a copy start between two trials
+        latency_ns = edge_ns[first_grant] - sampled_ns;
+        note($sformatf("copy latency: write at ring offset %0d, first grant under the new cap %.2f ns after it",
+                       offset, latency_ns));
+        if (latency_ns > limit_ns) begin
+          fail($sformatf("copy latency: first grant under the new cap %.2f ns after the write at ring offset %0d, the limit is %.2f ns",
+                         latency_ns, offset, limit_ns));
+        end
+        if (offset > 0 && latency_ns > previous_ns + 2.0 * period_ns) begin
+          crossed = 1'b1;
+        end
+        if (latency_ns > worst_ns) begin
+          worst_ns = latency_ns;
+        end
+        previous_ns = latency_ns;
+
+        // Take the cap back to 0 once the grant's entries are returned
+        set_cap(0, POOL_ROB, 0);
+        `RAQ_WAIT(owed(0, POOL_ROB) == 0, 500, "thread 0's ROB entries to come back")
+        wait_config();
+      end
+      if (!crossed) begin
+        fail($sformatf("copy latency: pass %0d of the sweep never crossed the start of a copy", pass));
+      end
+    end
+    note($sformatf("copy latency: worst first grant %.2f ns after the write, limit %.2f ns", worst_ns, limit_ns));
+    set_cap(0, POOL_ROB, ROB_ENTRIES);
+    wait_config();
+  endtask
+
   // Caps and reserves, refused writes and writes faster than the copy
   task automatic test_config();
     logic [31:0] data;
@@ -860,6 +963,8 @@
     end
     set_cap(3, POOL_ROB, ROB_ENTRIES);
     drain();
+
+    test_copy_latency();
 
     // Writes faster than the copy: only the last value counts, and each is checked on the ring registers
     note("writes to the store queue cap of thread 2 back to back, faster than the copy");
@@ -1330,6 +1435,7 @@
     test_reset_core();
     test_reset_ring();
     test_reset_ring_copy();
+    test_reset_core_slow();
     test_scan_mode();
   endtask
 
@@ -1583,6 +1689,86 @@
     note($sformatf("ring copy: %0d of 150 ring resets at slow clk periods left no reload", missing));
     check_default_reserve("after the slow clk resets");
     period_ns = saved_period;
+    final_checks();
+  endtask
+
+  // Core resets at each phase of a copy with clk between 6.6 and 10 ns
+  // A load queue cap write just misses the start of a copy, and the core reset is moved by one clk edge per trial
+  // through that copy. The copy after the reset must bring the cap, and ren_ready must rise within the bound.
+  task automatic test_reset_core_slow();
+    int reads [$];
+    logic [31:0] data;
+    real saved_period;
+    real limit_ns;
+    real worst_ns;
+    saved_period = period_ns;
+    worst_ns = 0.0;
+    wait_ready();
+    set_cap(0, POOL_LQ, 28);
+    wait_config();
+    ret_enable[0][POOL_LQ] = 1'b0;
+    note("core resets through a copy that misses a cap write, clk between 6.6 and 10 ns");
+    for (int trial = 0; trial < 32; trial++) begin
+      int cap_value;
+      int delay;
+      int id;
+      int waited;
+      real released_ns;
+      real ready_ns;
+      cap_value = trial % 2 == 0 ? 20 : 28;
+      delay = trial % 16;
+      period_ns = 6.6 + 0.2 * (trial % 18);
+      limit_ns = 8.0 * RING_PERIOD_NS + 15.0 * period_ns;
+
+      // Write the cap at the start of a copy, then reset the core delay edges later
+      set_cap(0, POOL_LQ, 28 + 20 - cap_value);
+      copy_phase(reads);
+      id = ring_send(OP_WRITE, ADDR_CAP + 8'(POOL_LQ), 32'(cap_value));
+      @(posedge ring_clock);
+      repeat (delay) begin
+        @(posedge core_clock);
+      end
+      #0.05;
+      core_reset_left = 1 + trial % 3;
+      `RAQ_WAIT(rst_n === 1'b0, 10, "the core reset to start")
+      `RAQ_WAIT(rst_n === 1'b1, 10, "the core reset to end")
+      released_ns = $realtime - 0.05;
+
+      // Time the first ren_ready of thread 0 from the first edge with rst_n high
+      waited = 0;
+      while (!ren_ready[0] && waited < 200) begin
+        tick();
+        waited++;
+      end
+      ready_ns = $realtime - 0.05;
+      if (!ren_ready[0] || ready_ns - released_ns > limit_ns) begin
+        fail($sformatf("core reset %0d edges into a copy at a clk period of %.2f ns: ren_ready[0] rose %.2f ns after the reset ended, the limit is %.2f ns",
+                       delay, period_ns, ready_ns - released_ns, limit_ns));
+      end
+      if (ready_ns - released_ns > worst_ns) begin
+        worst_ns = ready_ns - released_ns;
+      end
+      foreach (reads[i]) begin
+        ring_wait(reads[i], data);
+      end
+      ring_wait(id, data);
+
+      // The copy after the reset must carry the cap written before it
+      generate_uops(0, MIX_POOL, POOL_LQ, 8, 40);
+      wait_quiet(40, 2000);
+      if (owed(0, POOL_LQ) != cap_value || model.queue[0].size() != 40 - cap_value) begin
+        fail($sformatf("core reset %0d edges into a copy at a clk period of %.2f ns: thread 0 holds %0d load queue entries with %0d queued, its cap is %0d",
+                       delay, period_ns, owed(0, POOL_LQ), model.queue[0].size(), cap_value));
+      end
+      ret_enable[0][POOL_LQ] = 1'b1;
+      wait_thread_empty(0, 2000);
+      `RAQ_WAIT(owed(0, POOL_LQ) == 0, 2000, "thread 0's load queue entries to come back")
+      ret_enable[0][POOL_LQ] = 1'b0;
+    end
+    note($sformatf("core resets at slow clk: ren_ready rose at worst %.2f ns after the reset ended", worst_ns));
+    period_ns = saved_period;
+    ret_enable[0][POOL_LQ] = 1'b1;
+    set_cap(0, POOL_LQ, LQ_ENTRIES);
     final_checks();
   endtask
 
