@@ -738,7 +738,7 @@ The reference model is a transaction-level SystemVerilog model that serves as th
    * - ``+test=config``
      - Refused reserves and caps, a reserve and a cap each reached exactly, a cap lowered below the held count, and repeated writes before the copy catches up. Sixteen random cap and reserve writes under traffic, among them caps just below or at the reserve last written, must each be taken or refused as the reference model predicts, and the run fails unless both outcomes occur. A cap is raised from 0 at eight ring phases of the copy loop, twice, and each first grant under it must load within 6 ring cycles plus 14 ``clk`` cycles of the write. That is the bound of the interface specification, section Configuration writes, without the extra synchronizer cycle, which the RTL simulation never takes.
    * - ``+test=ranges``
-     - Refused ranges, wrap with stalls so that grants of eight start at every bank, and range changes with micro-ops queued. After a change, threads 1 to 3 wrap their moved ranges with stalls, so that window refills cross the last row of each. A ring reset with live queues returns the ranges to their defaults.
+     - Refused ranges, wrap with stalls so that grants of eight start at every bank (with a queued burst from each bank that the stalls happen to miss), and range changes with micro-ops queued. After a change, threads 1 to 3 wrap their moved ranges with stalls, so that window refills cross the last row of each. A ring reset with live queues returns the ranges to their defaults.
    * - ``+test=resets``
      - Each reset alone in mid-traffic, with an access in the first cycle after it ends. Ring resets with ``clk`` stopped at each edge of a copy and at ``clk`` periods of 6.6 to 10 ns must each give the reload's two idle grant edges. Core resets moved through a copy at ``clk`` periods of 6.6 to 10 ns must each bring the cap written just before the copy, with ``ren_ready`` within the bound of the interface specification, section Resets.
    * - ``+test=ring``

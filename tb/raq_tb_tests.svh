@@ -1092,6 +1092,37 @@
     for (int t = 1; t < THREADS; t++) begin
       set_cap(t, POOL_ROB, ROB_ENTRIES);
     end
+
+    // Steer full grants to each bank that the stalls missed, since their head banks depend on the seed
+    for (int round = 0; round < BANKS; round++) begin
+      int bank;
+      int lead;
+      bank = -1;
+      for (int b = BANKS - 1; b >= 0; b--) begin
+        if (full_grant_banks[0][b] == 0) begin
+          bank = b;
+        end
+      end
+      if (bank < 0) begin
+        break;
+      end
+      note($sformatf("steering grants of 8 to head bank %0d", bank));
+
+      // Move the head to that bank with one short group
+      lead = (bank - head_position[0] % BANKS + BANKS) % BANKS;
+      if (lead > 0) begin
+        generate_uops(0, MIX_RANDOM, POOL_ROB, lead, lead);
+        wait_thread_empty(0, 2000);
+      end
+
+      // Queue four rows under a ROB cap of 0, then release them
+      set_cap(0, POOL_ROB, 0);
+      wait_config();
+      generate_uops(0, MIX_RANDOM, POOL_ROB, SLOTS, 4 * SLOTS);
+      wait_quiet(40, 5000);
+      set_cap(0, POOL_ROB, ROB_ENTRIES);
+      wait_thread_empty(0, 2000);
+    end
     for (int b = 0; b < BANKS; b++) begin
       if (full_grant_banks[0][b] == 0) begin
         fail($sformatf("R12 case not reached: no grant of 8 started at bank %0d", b));
