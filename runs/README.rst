@@ -345,6 +345,16 @@ design area.
      - 0
      - 0, DRC and LVS pass
      - 14,332 (standard cells, final)
+   * - 36
+     - 06e5bbb (the RTL of run 35 with the placement stage's return of chain flip-flops and the ``scan_en``
+       window's constraints), ``make signoff NUM_CORES=12`` from an empty build folder, bench of aa2e9de
+     - GDS and sign-off
+     - -185.7 (sign-off)
+     - -67.58 (sign-off)
+     - met in every mode (sign-off)
+     - 0
+     - 0, DRC and LVS pass
+     - 14,384 (standard cells, final)
 
 Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rst>`_,
 `run 03 <03-timing-driven-placement.rst>`_, `run 04 <04-slot-clock-gates.rst>`_,
@@ -367,4 +377,5 @@ Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rs
 `run 29 <29-clock-leaf-orphans.rst>`_,
 `run 30 <30-release-run.rst>`_, `run 31 <31-recurrence-fence.rst>`_,
 `run 32 <32-groute-hold-repair.rst>`_, `run 33 <33-eco-full-reroute.rst>`_,
-`run 34 <34-gate-tree-branches.rst>`_, `run 35 <35-rtl-repairs.rst>`_.
+`run 34 <34-gate-tree-branches.rst>`_, `run 35 <35-rtl-repairs.rst>`_,
+`run 36 <36-rtl-repairs-signoff.rst>`_.

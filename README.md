@@ -7,9 +7,9 @@ for that thread, whenever the ROB, load queue, store queue and scheduler credits
 bank ranges are set over the core's register ring. The block is one flat level, `raq`, in ASAP7 at 850 MHz,
 with functional, shift and capture modes.
 
-![Routed raq, run 35](runs/images/run35_final.png)
+![Routed raq, run 36](runs/images/run36_final.png)
 
-The picture shows the routed block of run 35 without its supply grid: the 5:1 strip with the eight macros in a
+The picture shows the routed block of run 36 without its supply grid: the 5:1 strip with the eight macros in a
 row across the middle and the centre slice without a macro. The signal wires crowd the middle third, where the
 rename and dispatch pins and both crossbars meet.
 
@@ -22,35 +22,35 @@ and every own check passed, and every bad case failed as it must ([its record](r
 Since then the RTL has changed once, in the credit pools (run 23: their counts follow the grant one cycle late, reviewed and model-checked), the floorplan keeps the frozen outline, the scan chains end next to their ports (run 24), the tree stage bounds clock leaves to 40 um and delays the gated branches (runs 26 and 29), and the ECO mends hold again on its routed wires (run 25). Run 30 built all of these together from an empty build folder with the lock beside the checkout ([its record](runs/30-release-run.rst)): the flow took 4 hours 11 minutes, about 2 hours 40 of them in the ECO, and the sign-off command passed lock, design, size, structure, placement, bench, grid, coverage, equivalence, LVS, mutants, crossings, gate simulation, DRC, power, macros, RTL match, IR drop, parasitics, electrical, corners and routing, and read the slack figures below, but its shift timing audit, which runs on one thread for over 3 hours, had not ended when the session closed, so run 30 has no verdict. Where a row below names run 30, the figure is the sign-off command's own line from that run; the other sign-off rows are still run 22's. Every figure below names the run that made it; the runs are
 recorded in [runs/](runs/README.rst). Figures that rest on the macros' typical-only Liberty are estimates.
 
-Run 35 built the RTL repairs of e50cd7b (range changes, the ring reset handshake, the ring roots outside test mode) from an empty build folder in 2 hours 34 minutes on 12 threads, and the sign-off command's checks then ran on its final database in separate `--only` runs with the constraints of the `scan_en` window ([its record](runs/35-rtl-repairs.rst)). Rows that name run 35 come from those runs. No whole sign-off run has been made on run 35, so it has no verdict.
+Run 36 is `make signoff NUM_CORES=12` in a clean clone of 06e5bbb with an empty build folder and the lock beside the checkout, with the bench of aa2e9de pulled in before the sign-off command started ([its record](runs/36-rtl-repairs-signoff.rst)). It built the RTL repairs (range changes, the ring reset handshake, the ring roots outside test mode, the `scan_en` window) in 2 hours 56 minutes, and every own check and bad case passed. The sign-off command passed every check that reported except slack, which is open, but its shift timing audit at SS, which runs on one thread, had not ended when the run was stopped, so clocks, sdc, constrained and exceptions did not report and the run has no verdict. Rows that name run 36 come from that run.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Rename rate, workload run | 8 per cycle (7.98) | 8.00 | run 35, sign-off's bench |
-| Dispatch rate, workload run | 8 per cycle (7.98) | 8.00 | run 35, sign-off's bench |
-| Latency through the banks | at most 8 cycles | 5 | run 35, sign-off's bench |
-| Latency through the bypass | at most 5 cycles | 4 | run 35, sign-off's bench |
-| Mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | run 35's RTL with the bench of commit 4c41f2d, sign-off's mutant check |
-| Code coverage | 90% of lines and branches | passes, 3 of 3 items | run 35's RTL with the bench of commit 4c41f2d, sign-off's coverage check |
+| Rename rate, workload run | 8 per cycle (7.98) | 8.00 | run 36, sign-off |
+| Dispatch rate, workload run | 8 per cycle (7.98) | 8.00 | run 36, sign-off |
+| Latency through the banks | at most 8 cycles | 5 | run 36, sign-off |
+| Latency through the bypass | at most 5 cycles | 4 | run 36, sign-off |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | run 36, sign-off |
+| Code coverage | 90% of lines and branches | passes, 3 of 3 items | run 36, sign-off |
 | Control outputs known after reset | none unknown | none unknown | run 30, `four-state` |
 | Cells | about 50,000 planned, 100,000 bar | 89,099 in all (`SCHED_PARTS` = 2; run 01 gives the choice) | run 23, synthesis |
 | Starting utilization | 52% | 52.16% in the frozen core of 357.97 x 71.82 um (die 26,642 um2, at most 26,650 locked) | local CI run at 17d9d39, `check-targets` |
-| SLVT share | at most 35% of cells | 17.9% of the final database's cells (16.7% before placement) | run 35, `check-slvt` |
-| Setup at SS, routed and extracted | slack >= 0 | -164.7 ps, through the credit loop between pools 2 and 3 (1,326 of 21,196 endpoints, TNS -60.27 ns); output setup met (run 30: -184.8 ps) | run 35, sign-off's slack check |
-| Hold | slack >= 0 | met in every mode at every corner, shift included, where `scan_en` in its window now times the registers behind the slot clock gates too (run 30: -2.4 ps at FF in func, -2.9 ps in capture) | run 35, sign-off's slack check |
-| Setup in shift and capture, `scan_en` window included | slack >= 0 | met at every corner | run 35, sign-off's slack check |
+| SLVT share | at most 35% of cells | 17.7% of the final database's cells (16.7% before placement) | run 36, `check-slvt` |
+| Setup at SS, routed and extracted | slack >= 0 | -185.7 ps, through the credit loop between pools 2 and 3 (1,400 of 21,195 endpoints, TNS -67.58 ns); output setup met (run 35: -164.7 ps) | run 36, sign-off |
+| Hold | slack >= 0 | met in every mode at every corner, shift included, where `scan_en` in its window now times the registers behind the slot clock gates too (run 30: -2.4 ps at FF in func, -2.9 ps in capture) | run 36, sign-off |
+| Setup in shift and capture, `scan_en` window included | slack >= 0 | met at every corner | run 36, sign-off |
 | Minimum pulse width | slack >= 0 | met in every mode and corner | run 22, sign-off |
-| Slew, capacitance | Liberty's | met in every mode and corner, 19 of 19 items | run 35, sign-off's electrical check |
+| Slew, capacitance | Liberty's | met in every mode and corner, 19 of 19 items | run 36, sign-off |
 | Clock slew, port-register skew | 60 ps at TT; port registers within 58.8 ps of the mean | clock slew up to 50.57 ps at TT, 0 of 10,144 clock pins over, in every mode; port skew 55.7 ps at SS in func (0 of 4,245 port registers over, worst `u_input_stage.g_slot_data[0].slot_input_uop[53]`), 14.1 ps on the ring clock (run 22: 111.86 ps at 59 pins; 69.4 ps at 197 registers) | run 30's final database, sign-off's clocks check run on its own |
 | Power at the workload's steady state | (for IR) | 91.95 mW at TT (estimate, typical-only macro view) | run 35, sign-off's power check |
-| Cut-line use at global route | about 70% derated (review R4) | 75.8% at cut 4, no overflow (run 30: 76.2%) | run 35, global route |
-| Detailed route, DRC, LVS | clean | 0 router violations after the ECO's two route sessions; sign-off's DRC, LVS, routing, equivalence and RTL match pass | run 35, sign-off |
-| Static IR drop, full shift activity | 3% | 0.96% (VDD), 1.08% (VSS) | run 35, `ir-shift` |
-| Static IR drop, functional | 2.4% at peak workload | 2.25% worst (estimate, typical-only macro view) | run 35, sign-off's IR check |
-| 16 scan chains within 1% | 1% | 633 flip-flops in every chain, 116 slices (widest 12.42 um); the check fails on one flip-flop 4.0 um outside its group's slice (pending) | run 35, `check-floorplan` |
-| Shift-edge spacing of adjacent groups | 400 ps at SS and FF | 1,135.3 ps at SS and 546.3 ps at FF between groups 0 and 1 | run 35, `shift-edges` |
-| Scan shift simulation, every chain across changes of `scan_en` in its window | every chain cell holds its last shift, one edge a period at every root | passes at SS and FF for changes at 5.50, 5.85 and 6.20 ns after the rise, all 10,128 chain cells read; fails, as it must, for changes at 1.0 ns and between the edges of groups 1 and 2 and of groups 2 and 3 | run 35, `scan-shift-sim` and its bad case |
-| Hold buffers | under 8% of cell area | 4.38% (8,601 buffers, 627.11 of 14,332.07 um2) | run 35, `hold-buffers` |
+| Cut-line use at global route | about 70% derated (review R4) | 75.9% at cut 4, no overflow (run 35: 75.8%) | run 36, global route |
+| Detailed route, DRC, LVS | clean | 0 router violations after the ECO's two route sessions; sign-off's DRC, LVS, routing, equivalence and RTL match pass | run 36, sign-off |
+| Static IR drop, full shift activity | 3% | 0.96% (VDD), 1.08% (VSS) | run 36, `ir-shift` |
+| Static IR drop, functional | 2.4% at peak workload | 2.25% worst on VDD, 1.95% on VSS (estimate, typical-only macro view) | run 36, sign-off |
+| 16 scan chains within 1% | 1% | 633 flip-flops in every chain, 116 slices (widest 12.42 um), every flip-flop inside its group's slices, chain ends at most 42.3 um from their ports | run 36, `check-floorplan` |
+| Shift-edge spacing of adjacent groups | 400 ps at SS and FF | 1,117.3 ps at SS and 530.4 ps at FF between groups 1 and 2 | run 36, `shift-edges` |
+| Scan shift simulation, every chain across changes of `scan_en` in its window | every chain cell holds its last shift, one edge a period at every root | passes at SS and FF for changes at 5.50, 5.85 and 6.20 ns after the rise, all 10,128 chain cells read; fails, as it must, for changes at 1.0 ns and between the edges of groups 1 and 2 and of groups 2 and 3 | run 36, `scan-shift-sim` and its bad case |
+| Hold buffers | under 8% of cell area | 4.73% (9,331 buffers, 680.40 of 14,384.00 um2) | run 36, `hold-buffers` |
 
 ## What is closed and what is open
 
@@ -72,15 +72,15 @@ IR reports of each mode, and the capture IR check, each tried on run 22's final 
 wrote the views and ran `stil-check` and `ir-capture` on its own final database, and they passed. On run 22's block the
 sign-off command passed design, size, structure, bench, grid, placement, coverage, mutants, equivalence, LVS, macros, gate simulation, DRC, crossings, power, electrical, parasitics, corners, RTL match, IR drop, routing, constrained, exceptions, sdc and goals.
 
-Three mutants of run 35's draw survive the bench, each with the reason no bench run catches it: an inverted
+Three mutants of run 36's draw survive the bench, each with the reason no bench run catches it: an inverted
 constant in a pool's saturation of its shared room (equivalent), the clock-gate enable of staging slot 5 (power
 only, and sign-off's bench rules keep the testbench from counting the gated clock's edges), and bank 2's write gate on `scan_en` stuck
 open (only the macro wrapper's assertion sees it). The specification's Mutants section gives the reasoning and the
 trial run behind the last one.
 
 Open, each listed with its figure in `signoff/pending`:
-- Setup. The credit loop misses by 164.7 ps at SS in run 35 (run 30: 184.8 ps, run 22: 188.9 ps), from
-  `g_pool[2].u_pool.room_shared_sat[8]` to `g_pool[3].u_pool.room_shared_sat[12]`. Run 23 found the one-cycle recurrence (575
+- Setup. The credit loop misses by 185.7 ps at SS in run 36 (run 35: 164.7 ps, run 30: 184.8 ps), from
+  `g_pool[2].u_pool.room_shared_sat[14]` to `g_pool[3].u_pool.room_shared_sat[8]`. Run 23 found the one-cycle recurrence (575
   registers, 17,930 cells, 1,016.3 ps of logic without wire against the 1,176 ps period) and moved the pools'
   counts and full-width rooms one grant late, which took placement from -146.7 to -126.5 ps. Run 28's registers for
   the pool path gained 174.8 ps on it but raised utilization to 55.70% and lost the block 72.7 ps. Run 31 fenced
@@ -88,25 +88,23 @@ Open, each listed with its figure in `signoff/pending`:
   the recurrence away. These are three different attempts under the current RTL that missed; run 16's fence of the
   whole loop (-49.9 ps at placement) is not in the flow. The chain ends of run 24 closed the `scan_out[10]` miss:
   output setup passes in run 30.
-- Hold is met in run 35 in every mode at every corner. In run 30 one endpoint at FF missed by 2.4 ps, from
+- Hold is met in run 36 in every mode at every corner. In run 30 one endpoint at FF missed by 2.4 ps, from
   `ren_count[0]` into `u_input_stage.in_avail[2]`, whose capture clock arrives 84 ps after the mean register
   arrival that the port's hold budget counts from. Runs 32 and 34 (hold repair at the global route, a level above
-  the gate trees' leaves) stay out of the flow as patches.
-- Scan slices. In run 35 one chain flip-flop lay 4.0 um outside its group's slice after placement's repair,
-  against the 2 um that `check-floorplan` allows. The placement stage now returns such flip-flops to their slices,
-  which placement trials at 3 and 8 threads pass, but no full layout has been built with it.
-- Cut lines (not on the pending list). Cut 4 is the worst cut at 76.2% in run 30, against the plan's 70% line,
+  the gate trees' leaves) stay out of the flow as patches, `runs/33-eco-full-reroute.patch` and
+  `runs/34-gate-tree-branches.patch`, which apply at commit 9281790. Run 36 needs neither, and no other ECO script
+  or metal patch stands outside the flow.
+- Cut lines (not on the pending list). Cut 4 is the worst cut at 75.9% in run 36, against the plan's 70% line,
   and the block routes clean with it.
-- Time. A whole `make signoff` still does not end in one session. The flow took 2 hours 34 minutes in run 35 on 12
-  threads (run 30: 4 hours 11 minutes on 14, 113 minutes of it in the ECO's first route session against 19.7 in
-  run 35, for a like number of changed nets), and the sign-off command's shift timing audit at SS runs on one
-  thread for over 3 hours, with the clocks, sdc, constrained and exceptions checks waiting for it.
+- Time. The flow took 2 hours 56 minutes in run 36 on 12 threads (run 35: 2 hours 34 minutes), and the sign-off
+  command's shift timing audit at SS runs on one thread for 2.5 to 4 hours, with the clocks, sdc, constrained and
+  exceptions checks waiting for it. In run 36 it ran for more than 2 hours 36 minutes and had not ended when the run was stopped.
 
 ## Release
 
 Release 1.0 has not been made. It needs one `make signoff` from a clean checkout with an empty build folder and
-the locked limits beside the checkout, landed with its record; run 30 was that run, and it did not end in its
-session. Once it lands, this section names the release commit, what is signed off, and what stays on the pending
+the locked limits beside the checkout, landed with its record; runs 30 and 36 were such runs, and neither
+ended. Once it lands, this section names the release commit, what is signed off, and what stays on the pending
 list. The views are rebuilt from a final database with `make views`, the scan test protocol with `make stil`,
 and the mode reports with `make reports`.
 
@@ -119,7 +117,7 @@ Icarus Verilog, and for `make model` Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the starting utilization check, the SLVT count on the placed database, the four-state reset simulation and the clock-root simulation, each of these also on its bad case, and the bad cases of the hold-buffer check and the GDS stream |
-| `make signoff` | Builds every stage to GDS, runs the sign-off command with `--record` (which rewrites `runs/signoff.csv`), writes the views and runs the project's own checks with their bad cases beside the command (outside CI; on 14 threads the flow took 4 hours 11 minutes in run 30, and the command 3 hours 44 minutes in run 22); the mode timing reports run beside the command, the IR reports and their summary after it |
+| `make signoff` | Builds every stage to GDS, runs the sign-off command with `--record` (which rewrites `runs/signoff.csv`), writes the views and runs the project's own checks with their bad cases beside the command (outside CI; the flow took 2 hours 56 minutes on 12 threads in run 36, and the command 3 hours 44 minutes in run 22); the mode timing reports run beside the command, the IR reports and their summary after it |
 | `make views` | Writes the hand-off views under `build/raq/views`: GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and the SDC of every mode |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | The two Murphi models (outside CI, about two minutes) |
