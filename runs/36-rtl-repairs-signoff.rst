@@ -59,7 +59,7 @@ Sign-off command
 
 ``signoff run signoff/raq.toml -j 12 --record`` started at 12:20 on the final database.
 
-The command had not ended when this record was written at 15:10. Its shift timing audit at SS, which runs on one
+The command had not ended when this record was written at 15:00. Its shift timing audit at SS, which runs on one
 thread, started at 12:34 and was still running, so clocks, sdc, constrained, exceptions, levels, goals, faults and
 record had not reported, there is no verdict, and ``runs/signoff.csv`` is unchanged. The audits of func and
 capture at SS ended at 12:51 and 12:54. Every other check reported:

@@ -98,7 +98,7 @@ Open, each listed with its figure in `signoff/pending`:
   and the block routes clean with it.
 - Time. The flow took 2 hours 56 minutes in run 36 on 12 threads (run 35: 2 hours 34 minutes), and the sign-off
   command's shift timing audit at SS runs on one thread for 2.5 to 4 hours, with the clocks, sdc, constrained and
-  exceptions checks waiting for it. In run 36 it ran for more than 2 hours 36 minutes and had not ended when the run was stopped.
+  exceptions checks waiting for it. In run 36 it ran for more than 2 hours 26 minutes and had not ended when the run was stopped.
 
 ## Release
 
