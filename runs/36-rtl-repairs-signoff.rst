@@ -57,12 +57,14 @@ it from 11:06 to 12:10 on 3 flow and 3 sign-off threads, which overlapped both E
 Sign-off command
 ----------------
 
-``signoff run signoff/raq.toml -j 12 --record`` started at 12:20 on the final database.
+``signoff run signoff/raq.toml -j 12 --record`` first started at 12:20 on the final database, inside ``make
+signoff``. Its shift timing audit at SS, which runs on one thread, had not ended when that session stopped, and the
+stop ended the command. The build folder was kept, so the command ran again, alone on the machine, in the same
+clone brought to 041d577 (run records and README only since aa2e9de, which no check reads), on the same final
+database, from 16:57 to 20:54 (3 hours 57 minutes). Its shift audit at SS ran from 17:15 to about 20:54, and
+clocks, sdc, constrained and exceptions reported after 13,237 s. Its verdict::
 
-The command had not ended when this record was written at 15:00. Its shift timing audit at SS, which runs on one
-thread, started at 12:34 and was still running, so clocks, sdc, constrained, exceptions, levels, goals, faults and
-record had not reported, there is no verdict, and ``runs/signoff.csv`` is unchanged. The audits of func and
-capture at SS ended at 12:51 and 12:54. Every other check reported:
+    SIGNOFF FAIL raq (not signed off): 26 passed; failed: clocks; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +72,9 @@ capture at SS ended at 12:51 and 12:54. Every other check reported:
    * - Checks
      - Outcome
    * - lock, design, size, structure, placement, grid, macros, routing, equiv, rtl, drc, lvs, crossings,
-       parasitics, corners, electrical, gatesim, power, ir
-     - pass (antenna, frozen and rebuilt N/A); lock passes with the locked limits beside the checkout
+       parasitics, corners, electrical, gatesim, power, ir, sdc, constrained, exceptions, goals
+     - pass (antenna, frozen, rebuilt, levels and faults N/A; record N/A, since ``--record`` wrote the figures);
+       lock passes with the locked limits beside the checkout
    * - bench, coverage, mutants
      - pass: bench 16 of 16 (8.00 renamed and dispatched a cycle, latency 5 through the banks and 4 through the
        bypass), every line and branch, mutants 28 of 30 and 19 of 20. The inverted ring reset term of the loop
@@ -79,18 +82,43 @@ capture at SS ended at 12:51 and 12:54. Every other check reported:
    * - slack
      - open: setup -185.7 ps at SS in func at 1,400 of 21,195 endpoints, TNS -67.58 ns, from
        ``g_pool[2].u_pool.room_shared_sat[14]`` to ``g_pool[3].u_pool.room_shared_sat[8]``, the credit loop. Hold
-       is met in every mode at every corner
-   * - ir
-     - pass: 2.25% on VDD and 1.95% on VSS at the workload's peak (estimate, typical-only macro view)
-   * - clocks, sdc, constrained, exceptions
-     - not reported at the record, behind the shift timing audit at SS
+       is met in every mode at every corner (worst 2.2 ps). Pulse width is met
+   * - power, ir
+     - pass: 91.99 mW at TT at the workload's steady state; 2.25% on VDD and 1.95% on VSS at its peak (both
+       estimates, typical-only macro view)
+   * - clocks
+     - fail, 21 of 30 items, none of them on the pending list when the command ran; see below
+
+The clocks check fails on three counts:
+
+- Port-register skew on ``clk`` in func, at every corner: 78.9 ps at SS against 58.8 ps, 48 of 4,243 port
+  registers over, the worst ``u_input_stage.in_prefix[136]`` at 514.7 ps against the mean of 435.8 ps (TT 75.9 ps,
+  44 over; FF 73.4 ps, 42 over). Run 30 passed it at 55.7 ps. Which leaves of the tree these registers hang on was
+  not examined.
+- Port-register skew on ``scan_clk`` in shift, at every corner: 1,066.8 ps at SS against 500 ps, 8 of 8 port
+  registers over (TT 732.8 ps, FF 551.6 ps). The eight are the aligned latches of the clock switches, which take
+  ``scan_en`` from the port at 73 to 76 ps. The mean counts all 16 latches on ``scan_clk``, and the eight delayed
+  latches are clocked from the taps of the delay line, at up to 4,364 ps, so the mean lies at 1,140 ps. The shift
+  constraints time ``scan_en`` since the ``scan_en`` window of run 35; before it, shift held ``scan_en`` at 1 and
+  no latch was a port register, so this is the first run in which the item exists.
+- Clock-pin slew at TT in every mode: 60.265 ps against 60 ps at one of 10,144 pins,
+  ``g_pool[1].u_pool.gap[8]``.
 
 Lines of the command's log::
 
-    OPEN  slack        59 of 60 items passed, 962 s
+    OPEN  slack        59 of 60 items passed, 1070 s
             fail setup/func/SS: -0.18566 ns (at least 0), g_pool[2].u_pool.room_shared_sat[14]$_SDFF_PN0_/QN to g_pool[3].u_pool.room_shared_sat[8]$_SDFF_PN0_/D; 1400 of 21195 endpoints miss, by 67.58 ns in all
-    PASS  mutants      2 of 2 items passed, 746 s
-    PASS  routing      6 of 6 items passed, 2288 s
+    FAIL  clocks       21 of 30 items passed, 13237 s
+            fail port_skew/func/SS/clk: 0.078923 ns (at most 0.0588), u_input_stage.in_prefix[136]$_SDFF_PN0_/CLK at 0.5147, mean 0.4358; 48 of 4243 port registers over
+            fail slew/func/TT: 60.265 ps (at most 60), g_pool[1].u_pool.gap[8]$_SDFF_PN0_/CLK; 1 of 10144 pins over
+            fail port_skew/shift/SS/scan_clk: 1.0668 ns (at most 0.5), u_ring_shift_roots.u_switch0.aligned_latch/CLK at 0.07328, mean 1.14; 8 of 8 port registers over
+    PASS  exceptions   3 of 3 items passed, 13237 s
+    PASS  constrained  26 of 26 items passed, 13237 s
+    PASS  sdc          31 of 31 items passed, 13238 s
+
+``runs/signoff.csv`` holds this run's figures. The ``clocks`` row of ``signoff/pending`` now lists the three
+misses with these figures. None of them is mended: each needs a new layout or a constraint change and a run of
+its own, which did not fit in the time left.
 
 Own checks
 ----------
@@ -131,12 +159,17 @@ No ECO script or metal patch is needed outside the flow for this layout. The pat
 apply to commit 9281790 and stay outside the build and CI.
 
 Setup at SS is 21.0 ps worse than run 35's -164.7 ps on the same RTL and thread count. The two placements diverge
-where the placement stage returned two chain flip-flops to their slices. Why the credit loop came out
-worse was not examined, and its pending row now gives run 36's figures.
+where the placement stage returned two chain flip-flops to their slices. The worst paths of the two runs' sign-off
+reports (func, SS) were compared line by line. The logic and wire of run 36's path take 1,182.1 ps, 6.0 ps less
+than run 35's. What changed is the clock. Run 36's path starts on group 3's tree and ends on group 0's, and the
+launch clock arrives 121.6 ps after the capture clock. Run 35's path ran from group 0 to group 2 with 89.4 ps
+between them. Of the 121.6 ps, 42.5 ps lie ahead of the group trees, 39.8 ps of them in the balance buffer on group
+3's root, and 79.1 ps in the trees, where the launch flip-flop hangs on a slower leaf. Only the worst path was
+compared, not the other 1,399 endpoints that miss. The pending row gives run 36's figures.
 
 The bench changes pulled into the clone add a timing of the copy loop to the config run, which catches the
 inverted ring reset term of the loop clear, core resets through a copy at slow ``clk`` to the resets run, and a
 queued burst to the ranges run for any head bank that its stalls miss.
 
-Not done: the verdict and the checks behind the shift audit, and the IR reports and summary that ``make signoff``
-writes after the command.
+Not done: the IR reports and summary that ``make signoff`` writes after the command (``make ir-reports
+reports-summary``) were not run on this database.

@@ -348,7 +348,7 @@ design area.
    * - 36
      - 06e5bbb (the RTL of run 35 with the placement stage's return of chain flip-flops and the ``scan_en``
        window's constraints), ``make signoff NUM_CORES=12`` from an empty build folder, bench of aa2e9de
-     - GDS and sign-off
+     - GDS and sign-off (FAIL: clocks; slack open)
      - -185.7 (sign-off)
      - -67.58 (sign-off)
      - met in every mode (sign-off)

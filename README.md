@@ -22,7 +22,7 @@ and every own check passed, and every bad case failed as it must ([its record](r
 Since then the RTL has changed once, in the credit pools (run 23: their counts follow the grant one cycle late, reviewed and model-checked), the floorplan keeps the frozen outline, the scan chains end next to their ports (run 24), the tree stage bounds clock leaves to 40 um and delays the gated branches (runs 26 and 29), and the ECO mends hold again on its routed wires (run 25). Run 30 built all of these together from an empty build folder with the lock beside the checkout ([its record](runs/30-release-run.rst)): the flow took 4 hours 11 minutes, about 2 hours 40 of them in the ECO, and the sign-off command passed lock, design, size, structure, placement, bench, grid, coverage, equivalence, LVS, mutants, crossings, gate simulation, DRC, power, macros, RTL match, IR drop, parasitics, electrical, corners and routing, and read the slack figures below, but its shift timing audit, which runs on one thread for over 3 hours, had not ended when the session closed, so run 30 has no verdict. Where a row below names run 30, the figure is the sign-off command's own line from that run; the other sign-off rows are still run 22's. Every figure below names the run that made it; the runs are
 recorded in [runs/](runs/README.rst). Figures that rest on the macros' typical-only Liberty are estimates.
 
-Run 36 is `make signoff NUM_CORES=12` in a clean clone of 06e5bbb with an empty build folder and the lock beside the checkout, with the bench of aa2e9de pulled in before the sign-off command started ([its record](runs/36-rtl-repairs-signoff.rst)). It built the RTL repairs (range changes, the ring reset handshake, the ring roots outside test mode, the `scan_en` window) in 2 hours 56 minutes, and every own check and bad case passed. The sign-off command passed every check that reported except slack, which is open, but its shift timing audit at SS, which runs on one thread, had not ended when the run was stopped, so clocks, sdc, constrained and exceptions did not report and the run has no verdict. Rows that name run 36 come from that run.
+Run 36 is `make signoff NUM_CORES=12` in a clean clone of 06e5bbb with an empty build folder and the lock beside the checkout, with the bench of aa2e9de pulled in before the sign-off command started ([its record](runs/36-rtl-repairs-signoff.rst)). It built the RTL repairs (range changes, the ring reset handshake, the ring roots outside test mode, the `scan_en` window) in 2 hours 56 minutes, and every own check and bad case passed. The sign-off command first ran inside that `make signoff` and was stopped in its shift timing audit; it then ran again, whole and alone, on the same final database and inputs, for 3 hours 57 minutes. Its verdict is SIGNOFF FAIL: 26 checks pass, slack is open (setup), and clocks fails on port-register skew in func and shift and on one clock pin's slew, none of which is mended. Rows that name run 36 come from that run.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,17 +32,17 @@ Run 36 is `make signoff NUM_CORES=12` in a clean clone of 06e5bbb with an empty 
 | Latency through the bypass | at most 5 cycles | 4 | run 36, sign-off |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | run 36, sign-off |
 | Code coverage | 90% of lines and branches | passes, 3 of 3 items | run 36, sign-off |
-| Control outputs known after reset | none unknown | none unknown | run 30, `four-state` |
-| Cells | about 50,000 planned, 100,000 bar | 89,099 in all (`SCHED_PARTS` = 2; run 01 gives the choice) | run 23, synthesis |
+| Control outputs known after reset | none unknown | none unknown | run 36, `four-state` |
+| Cells | about 50,000 planned, 100,000 bar | 89,639 in all (`SCHED_PARTS` = 2; run 01 gives the choice) | run 36, sign-off |
 | Starting utilization | 52% | 52.16% in the frozen core of 357.97 x 71.82 um (die 26,642 um2, at most 26,650 locked) | local CI run at 17d9d39, `check-targets` |
 | SLVT share | at most 35% of cells | 17.7% of the final database's cells (16.7% before placement) | run 36, `check-slvt` |
 | Setup at SS, routed and extracted | slack >= 0 | -185.7 ps, through the credit loop between pools 2 and 3 (1,400 of 21,195 endpoints, TNS -67.58 ns); output setup met (run 35: -164.7 ps) | run 36, sign-off |
 | Hold | slack >= 0 | met in every mode at every corner, shift included, where `scan_en` in its window now times the registers behind the slot clock gates too (run 30: -2.4 ps at FF in func, -2.9 ps in capture) | run 36, sign-off |
 | Setup in shift and capture, `scan_en` window included | slack >= 0 | met at every corner | run 36, sign-off |
-| Minimum pulse width | slack >= 0 | met in every mode and corner | run 22, sign-off |
+| Minimum pulse width | slack >= 0 | met in every mode and corner | run 36, sign-off |
 | Slew, capacitance | Liberty's | met in every mode and corner, 19 of 19 items | run 36, sign-off |
-| Clock slew, port-register skew | 60 ps at TT; port registers within 58.8 ps of the mean | clock slew up to 50.57 ps at TT, 0 of 10,144 clock pins over, in every mode; port skew 55.7 ps at SS in func (0 of 4,245 port registers over, worst `u_input_stage.g_slot_data[0].slot_input_uop[53]`), 14.1 ps on the ring clock (run 22: 111.86 ps at 59 pins; 69.4 ps at 197 registers) | run 30's final database, sign-off's clocks check run on its own |
-| Power at the workload's steady state | (for IR) | 91.95 mW at TT (estimate, typical-only macro view) | run 35, sign-off's power check |
+| Clock slew, port-register skew | 60 ps at TT; port registers within 58.8 ps of the mean | fails: clock slew 60.265 ps at TT at 1 of 10,144 clock pins (`g_pool[1].u_pool.gap[8]`), in every mode; port skew 78.9 ps at SS in func, 48 of 4,243 port registers over (worst `u_input_stage.in_prefix[136]`); 1,066.8 ps on `scan_clk` in shift against 500 ps (5% of its period), 8 of 8 port registers over, the switches' aligned latches that take `scan_en`; 13.6 ps on the ring clock (run 30: 50.57 ps slew, 55.7 ps port skew, both met) | run 36, sign-off |
+| Power at the workload's steady state | (for IR) | 91.99 mW at TT (estimate, typical-only macro view) | run 36, sign-off |
 | Cut-line use at global route | about 70% derated (review R4) | 75.9% at cut 4, no overflow (run 35: 75.8%) | run 36, global route |
 | Detailed route, DRC, LVS | clean | 0 router violations after the ECO's two route sessions; sign-off's DRC, LVS, routing, equivalence and RTL match pass | run 36, sign-off |
 | Static IR drop, full shift activity | 3% | 0.96% (VDD), 1.08% (VSS) | run 36, `ir-shift` |
@@ -61,8 +61,8 @@ its own; `make signoff` runs from a clean checkout, of which runs 21 and 22 buil
 build folder and ran the sign-off command to the end with every miss on the pending list, and run 30 built
 every stage but did not finish the sign-off command in the session. On run 30's final database the command's
 clocks, constrained, exceptions and sdc checks, run on their own afterwards, passed their items: clock slew
-50.57 ps at TT and port skew 55.7 ps at SS, so the tree stage of runs 26 and 29 closed run 22's clock misses, and
-their pending row is gone. The RTL was frozen after
+50.57 ps at TT and port skew 55.7 ps at SS, so the tree stage of runs 26 and 29 closed run 22's clock misses.
+Run 36's layout misses them again (see Open below). The RTL was frozen after
 commit b35bf6f with the outline (core 357.97 x 71.82 um, die 360.13 x 73.98 um), and has changed since in the
 credit pools, for run 22's setup line, and in the range apply, the ring reset handshake and the clock switches,
 each for a bench or clock-root test that failed before the change (run 35; the specification's RTL freeze section). A later RTL change needs a
@@ -80,7 +80,9 @@ trial run behind the last one.
 
 Open, each listed with its figure in `signoff/pending`:
 - Setup. The credit loop misses by 185.7 ps at SS in run 36 (run 35: 164.7 ps, run 30: 184.8 ps), from
-  `g_pool[2].u_pool.room_shared_sat[14]` to `g_pool[3].u_pool.room_shared_sat[8]`. Run 23 found the one-cycle recurrence (575
+  `g_pool[2].u_pool.room_shared_sat[14]` to `g_pool[3].u_pool.room_shared_sat[8]`. Against run 35's worst path,
+  its logic and wire are 6.0 ps shorter, but it runs from group 3's tree to group 0's, with the launch clock
+  121.6 ps after the capture clock (run 35: 89.4 ps). Run 23 found the one-cycle recurrence (575
   registers, 17,930 cells, 1,016.3 ps of logic without wire against the 1,176 ps period) and moved the pools'
   counts and full-width rooms one grant late, which took placement from -146.7 to -126.5 ps. Run 28's registers for
   the pool path gained 174.8 ps on it but raised utilization to 55.70% and lost the block 72.7 ps. Run 31 fenced
@@ -94,17 +96,26 @@ Open, each listed with its figure in `signoff/pending`:
   the gate trees' leaves) stay out of the flow as patches, `runs/33-eco-full-reroute.patch` and
   `runs/34-gate-tree-branches.patch`, which apply at commit 9281790. Run 36 needs neither, and no other ECO script
   or metal patch stands outside the flow.
+- Clocks. Run 36 fails three of sign-off's clock items. Port-register skew on `clk` in func is 78.9 ps at SS
+  against 58.8 ps, at 48 of 4,243 port registers led by `u_input_stage.in_prefix[136]` (run 30: 55.7 ps, met);
+  which tree leaves carry them was not examined. Port-register skew on `scan_clk` in shift is 1,066.8 ps against
+  500 ps: since the `scan_en` window of run 35 the shift constraints time `scan_en` instead of holding it at 1, so
+  the eight aligned latches of the clock switches, clocked at about 75 ps, became port registers, while the mean
+  arrival also counts the eight delayed latches on the delay line's taps, up to 4,364 ps. One clock pin,
+  `g_pool[1].u_pool.gap[8]`, has 60.265 ps of slew at TT against 60 ps. None is mended: each needs a new layout,
+  or a constraint change with its own reason, and a run.
 - Cut lines (not on the pending list). Cut 4 is the worst cut at 75.9% in run 36, against the plan's 70% line,
   and the block routes clean with it.
 - Time. The flow took 2 hours 56 minutes in run 36 on 12 threads (run 35: 2 hours 34 minutes), and the sign-off
   command's shift timing audit at SS runs on one thread for 2.5 to 4 hours, with the clocks, sdc, constrained and
-  exceptions checks waiting for it. In run 36 it ran for more than 2 hours 26 minutes and had not ended when the run was stopped.
+  exceptions checks waiting for it. In run 36 the command took 3 hours 57 minutes
+  alone on the machine, and those four checks reported after 13,237 s, when the audit ended.
 
 ## Release
 
 Release 1.0 has not been made. It needs one `make signoff` from a clean checkout with an empty build folder and
-the locked limits beside the checkout, landed with its record; runs 30 and 36 were such runs, and neither
-ended. Once it lands, this section names the release commit, what is signed off, and what stays on the pending
+the locked limits beside the checkout, landed with its record; runs 30 and 36 were such runs. Run 30's
+command did not end, and run 36's ended only when run again on its final database, with SIGNOFF FAIL. Once it lands, this section names the release commit, what is signed off, and what stays on the pending
 list. The views are rebuilt from a final database with `make views`, the scan test protocol with `make stil`,
 and the mode reports with `make reports`.
 
@@ -117,7 +128,7 @@ Icarus Verilog, and for `make model` Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the starting utilization check, the SLVT count on the placed database, the four-state reset simulation and the clock-root simulation, each of these also on its bad case, and the bad cases of the hold-buffer check and the GDS stream |
-| `make signoff` | Builds every stage to GDS, runs the sign-off command with `--record` (which rewrites `runs/signoff.csv`), writes the views and runs the project's own checks with their bad cases beside the command (outside CI; the flow took 2 hours 56 minutes on 12 threads in run 36, and the command 3 hours 44 minutes in run 22); the mode timing reports run beside the command, the IR reports and their summary after it |
+| `make signoff` | Builds every stage to GDS, runs the sign-off command with `--record` (which rewrites `runs/signoff.csv`), writes the views and runs the project's own checks with their bad cases beside the command (outside CI; the flow took 2 hours 56 minutes on 12 threads in run 36, and the command 3 hours 57 minutes alone in run 36); the mode timing reports run beside the command, the IR reports and their summary after it |
 | `make views` | Writes the hand-off views under `build/raq/views`: GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and the SDC of every mode |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | The two Murphi models (outside CI, about two minutes) |
