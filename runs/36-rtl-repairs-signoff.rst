@@ -93,8 +93,13 @@ The clocks check fails on three counts:
 
 - Port-register skew on ``clk`` in func, at every corner: 78.9 ps at SS against 58.8 ps, 48 of 4,243 port
   registers over, the worst ``u_input_stage.in_prefix[136]`` at 514.7 ps against the mean of 435.8 ps (TT 75.9 ps,
-  44 over; FF 73.4 ps, 42 over). Run 30 passed it at 55.7 ps. Which leaves of the tree these registers hang on was
-  not examined.
+  44 over; FF 73.4 ps, 42 over). Run 30 passed it at 55.7 ps. ``runs/36-port-skew-leaves.tcl`` names the clock
+  drivers of the input-stage registers that lie over the bound at SS, from the command's timing table and the
+  final database: 56 registers (the 48 port registers among them), all late, at 495 to 515 ps. 52 hang behind the
+  input stage's slot clock gates, 7 straight on a gate and 45 on ten leaves of the gate trees below them, the
+  latest 14 on ``cts_gate_leaf68``; 4 hang on one leaf of the input clock's tree. So the gated branches of the
+  input stage arrive too late in this layout. Why they came out later than in run 30 was not examined. The script
+  stops with a failure on a table without ``clk`` rows, as it was seen to.
 - Port-register skew on ``scan_clk`` in shift, at every corner: 1,066.8 ps at SS against 500 ps, 8 of 8 port
   registers over (TT 732.8 ps, FF 551.6 ps). The eight are the aligned latches of the clock switches, which take
   ``scan_en`` from the port at 73 to 76 ps. The mean counts all 16 latches on ``scan_clk``, and the eight delayed

@@ -97,8 +97,9 @@ Open, each listed with its figure in `signoff/pending`:
   `runs/34-gate-tree-branches.patch`, which apply at commit 9281790. Run 36 needs neither, and no other ECO script
   or metal patch stands outside the flow.
 - Clocks. Run 36 fails three of sign-off's clock items. Port-register skew on `clk` in func is 78.9 ps at SS
-  against 58.8 ps, at 48 of 4,243 port registers led by `u_input_stage.in_prefix[136]` (run 30: 55.7 ps, met);
-  which tree leaves carry them was not examined. Port-register skew on `scan_clk` in shift is 1,066.8 ps against
+  against 58.8 ps, at 48 of 4,243 port registers led by `u_input_stage.in_prefix[136]` (run 30: 55.7 ps, met).
+  All arrive late, and all hang behind the input stage's slot clock gates or one leaf of its input clock
+  (`runs/36-port-skew-leaves.tcl`); why the gated branches came out later than in run 30 was not examined. Port-register skew on `scan_clk` in shift is 1,066.8 ps against
   500 ps: since the `scan_en` window of run 35 the shift constraints time `scan_en` instead of holding it at 1, so
   the eight aligned latches of the clock switches, clocked at about 75 ps, became port registers, while the mean
   arrival also counts the eight delayed latches on the delay line's taps, up to 4,364 ps. One clock pin,
