@@ -176,5 +176,24 @@ The bench changes pulled into the clone add a timing of the copy loop to the con
 inverted ring reset term of the loop clear, core resets through a copy at slow ``clk`` to the resets run, and a
 queued burst to the ranges run for any head bank that its stalls miss.
 
-Not done: the IR reports and summary that ``make signoff`` writes after the command (``make ir-reports
-reports-summary``) were not run on this database.
+Reports after the command
+-------------------------
+
+``make ir-reports reports-summary NUM_CORES=12``, the step that ``make signoff`` runs after the command, ran in
+the same clone on the same build folder from 20:57 to 21:08. It rebuilt no stage. It passed. Its IR reports read
+the views' SPEF for the signal nets, so they differ a little from the own checks above, which ran before the
+views were written. Excerpt of its summary::
+
+    mode     corner     setup  setup TNS  fails      hold   hold TNS  fails      port check worst port
+    func     SS        -185.7   -67579.0   1400      17.7        0.0      0     -92.9 setup crd_sq_valid[0]
+    func     TT          88.5        0.0      0      16.3        0.0      0      16.3 hold  crd_sch_tid[3]
+    func     FF         173.9        0.0      0       2.2        0.0      0       3.4 hold  crd_sch_tid[3]
+    shift: shift power 34.383 mW at TT
+    shift: PASS ir_drop_VDD: 1.01% (7.1 mV) of 0.70 V at TT, at most 3.0% allowed
+    shift: PASS ir_drop_VSS: 1.13% (7.9 mV) of 0.70 V at TT, at most 3.0% allowed
+    capture: capture power 36.189 mW at TT
+    capture: PASS ir_drop_VDD: 1.04% (7.3 mV) of 0.70 V at TT, at most 3.0% allowed
+    capture: PASS ir_drop_VSS: 1.14% (8.0 mV) of 0.70 V at TT, at most 3.0% allowed
+
+The worst port path at SS in func, from ``crd_sq_valid[0]`` at -92.9 ps, is among the 1,400 setup misses of the
+same report, as of the sign-off command's slack check.
