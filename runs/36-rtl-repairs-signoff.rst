@@ -61,7 +61,7 @@ Sign-off command
 signoff``. Its shift timing audit at SS, which runs on one thread, had not ended when that session stopped, and the
 stop ended the command. The build folder was kept, so the command ran again, alone on the machine, in the same
 clone brought to 041d577 (run records and README only since aa2e9de, which no check reads), on the same final
-database, from 16:57 to 20:54 (3 hours 57 minutes). Its shift audit at SS ran from 17:15 to about 20:54, and
+database, from 16:57 to 20:38 (3 hours 41 minutes). Its shift audit at SS ran from 17:15 to 20:38, and
 clocks, sdc, constrained and exceptions reported after 13,237 s. Its verdict::
 
     SIGNOFF FAIL raq (not signed off): 26 passed; failed: clocks; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -180,7 +180,7 @@ Reports after the command
 -------------------------
 
 ``make ir-reports reports-summary NUM_CORES=12``, the step that ``make signoff`` runs after the command, ran in
-the same clone on the same build folder from 20:57 to 21:08. It rebuilt no stage. It passed. Its IR reports read
+the same clone on the same build folder from about 20:58 to 21:05. It rebuilt no stage. It passed. Its IR reports read
 the views' SPEF for the signal nets, so they differ a little from the own checks above, which ran before the
 views were written. Excerpt of its summary::
 
@@ -196,4 +196,4 @@ views were written. Excerpt of its summary::
     capture: PASS ir_drop_VSS: 1.14% (8.0 mV) of 0.70 V at TT, at most 3.0% allowed
 
 The worst port path at SS in func, from ``crd_sq_valid[0]`` at -92.9 ps, is among the 1,400 setup misses of the
-same report, as of the sign-off command's slack check.
+same report, the count that the sign-off command's slack check also gives.

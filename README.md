@@ -22,7 +22,7 @@ and every own check passed, and every bad case failed as it must ([its record](r
 Since then the RTL has changed once, in the credit pools (run 23: their counts follow the grant one cycle late, reviewed and model-checked), the floorplan keeps the frozen outline, the scan chains end next to their ports (run 24), the tree stage bounds clock leaves to 40 um and delays the gated branches (runs 26 and 29), and the ECO mends hold again on its routed wires (run 25). Run 30 built all of these together from an empty build folder with the lock beside the checkout ([its record](runs/30-release-run.rst)): the flow took 4 hours 11 minutes, about 2 hours 40 of them in the ECO, and the sign-off command passed lock, design, size, structure, placement, bench, grid, coverage, equivalence, LVS, mutants, crossings, gate simulation, DRC, power, macros, RTL match, IR drop, parasitics, electrical, corners and routing, and read the slack figures below, but its shift timing audit, which runs on one thread for over 3 hours, had not ended when the session closed, so run 30 has no verdict. Where a row below names run 30, the figure is the sign-off command's own line from that run; the other sign-off rows are still run 22's. Every figure below names the run that made it; the runs are
 recorded in [runs/](runs/README.rst). Figures that rest on the macros' typical-only Liberty are estimates.
 
-Run 36 is `make signoff NUM_CORES=12` in a clean clone of 06e5bbb with an empty build folder and the lock beside the checkout, with the bench of aa2e9de pulled in before the sign-off command started ([its record](runs/36-rtl-repairs-signoff.rst)). It built the RTL repairs (range changes, the ring reset handshake, the ring roots outside test mode, the `scan_en` window) in 2 hours 56 minutes, and every own check and bad case passed. The sign-off command first ran inside that `make signoff` and was stopped in its shift timing audit; it then ran again, whole and alone, on the same final database and inputs, for 3 hours 57 minutes. Its verdict is SIGNOFF FAIL: 26 checks pass, slack is open (setup), and clocks fails on port-register skew in func and shift and on one clock pin's slew, none of which is mended. Rows that name run 36 come from that run.
+Run 36 is `make signoff NUM_CORES=12` in a clean clone of 06e5bbb with an empty build folder and the lock beside the checkout, with the bench of aa2e9de pulled in before the sign-off command started ([its record](runs/36-rtl-repairs-signoff.rst)). It built the RTL repairs (range changes, the ring reset handshake, the ring roots outside test mode, the `scan_en` window) in 2 hours 56 minutes, and every own check and bad case passed. The sign-off command first ran inside that `make signoff` and was stopped in its shift timing audit; it then ran again, whole and alone, on the same final database and inputs, for 3 hours 41 minutes. Its verdict is SIGNOFF FAIL: 26 checks pass, slack is open (setup), and clocks fails on port-register skew in func and shift and on one clock pin's slew, none of which is mended. Rows that name run 36 come from that run.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -109,7 +109,7 @@ Open, each listed with its figure in `signoff/pending`:
   and the block routes clean with it.
 - Time. The flow took 2 hours 56 minutes in run 36 on 12 threads (run 35: 2 hours 34 minutes), and the sign-off
   command's shift timing audit at SS runs on one thread for 2.5 to 4 hours, with the clocks, sdc, constrained and
-  exceptions checks waiting for it. In run 36 the command took 3 hours 57 minutes
+  exceptions checks waiting for it. In run 36 the command took 3 hours 41 minutes
   alone on the machine, and those four checks reported after 13,237 s, when the audit ended.
 
 ## Release
@@ -129,7 +129,7 @@ Icarus Verilog, and for `make model` Debian's `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: bench, coverage and mutants, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the starting utilization check, the SLVT count on the placed database, the four-state reset simulation and the clock-root simulation, each of these also on its bad case, and the bad cases of the hold-buffer check and the GDS stream |
-| `make signoff` | Builds every stage to GDS, runs the sign-off command with `--record` (which rewrites `runs/signoff.csv`), writes the views and runs the project's own checks with their bad cases beside the command (outside CI; the flow took 2 hours 56 minutes on 12 threads in run 36, and the command 3 hours 57 minutes alone in run 36); the mode timing reports run beside the command, the IR reports and their summary after it |
+| `make signoff` | Builds every stage to GDS, runs the sign-off command with `--record` (which rewrites `runs/signoff.csv`), writes the views and runs the project's own checks with their bad cases beside the command (outside CI; the flow took 2 hours 56 minutes on 12 threads in run 36, and the command 3 hours 41 minutes alone in run 36); the mode timing reports run beside the command, the IR reports and their summary after it |
 | `make views` | Writes the hand-off views under `build/raq/views`: GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and the SDC of every mode |
 | `make lint` | Verilator lint of the RTL |
 | `make model` | The two Murphi models (outside CI, about two minutes) |
