@@ -62,7 +62,7 @@ build folder and ran the sign-off command to the end with every miss on the pend
 every stage but did not finish the sign-off command in the session. On run 30's final database the command's
 clocks, constrained, exceptions and sdc checks, run on their own afterwards, passed their items: clock slew
 50.57 ps at TT and port skew 55.7 ps at SS, so the tree stage of runs 26 and 29 closed run 22's clock misses.
-Run 36's layout misses them again (see Open below). The RTL was frozen after
+Run 36's layout misses three clock items again (see Open below). The RTL was frozen after
 commit b35bf6f with the outline (core 357.97 x 71.82 um, die 360.13 x 73.98 um), and has changed since in the
 credit pools, for run 22's setup line, and in the range apply, the ring reset handshake and the clock switches,
 each for a bench or clock-root test that failed before the change (run 35; the specification's RTL freeze section). A later RTL change needs a
@@ -97,28 +97,29 @@ Open, each listed with its figure in `signoff/pending`:
   `runs/34-gate-tree-branches.patch`, which apply at commit 9281790. Run 36 needs neither, and no other ECO script
   or metal patch stands outside the flow.
 - Clocks. Run 36 fails three of sign-off's clock items. Port-register skew on `clk` in func is 78.9 ps at SS
-  against 58.8 ps, at 48 of 4,243 port registers led by `u_input_stage.in_prefix[136]` (run 30: 55.7 ps, met).
-  All arrive late, and all hang behind the input stage's slot clock gates or one leaf of its input clock
-  (`runs/36-port-skew-leaves.tcl`); why the gated branches came out later than in run 30 was not examined. Port-register skew on `scan_clk` in shift is 1,066.8 ps against
-  500 ps: since the `scan_en` window of run 35 the shift constraints time `scan_en` instead of holding it at 1, so
-  the eight aligned latches of the clock switches, clocked at about 75 ps, became port registers, while the mean
-  arrival also counts the eight delayed latches on the delay line's taps, up to 4,364 ps. One clock pin,
-  `g_pool[1].u_pool.gap[8]`, has 60.265 ps of slew at TT against 60 ps. None is mended: each needs a new layout,
-  or a constraint change with its own reason, and a run.
+  against 58.8 ps, at 48 of 4,243 port registers led by `u_input_stage.in_prefix[136]` (run 30: 55.7 ps, met). All
+  arrive late, and all hang behind the input stage's slot clock gates or one leaf of its input clock
+  (`runs/36-port-skew-leaves.tcl`); why the gated branches came out later than in run 30 was not examined.
+  Port-register skew on `scan_clk` in shift is 1,066.8 ps against 500 ps: since the `scan_en` window of run 35 the
+  shift constraints time `scan_en` instead of holding it at 1, so the eight aligned latches of the clock switches,
+  clocked at about 75 ps, became port registers, while the mean arrival also counts the eight delayed latches on
+  the delay line's taps, up to 4,364 ps. One clock pin, `g_pool[1].u_pool.gap[8]`, has 60.265 ps of slew at TT
+  against 60 ps. None is mended: each needs a new layout, or a constraint change with its own reason, and a run.
 - Cut lines (not on the pending list). Cut 4 is the worst cut at 75.9% in run 36, against the plan's 70% line,
   and the block routes clean with it.
 - Time. The flow took 2 hours 56 minutes in run 36 on 12 threads (run 35: 2 hours 34 minutes), and the sign-off
   command's shift timing audit at SS runs on one thread for 2.5 to 4 hours, with the clocks, sdc, constrained and
-  exceptions checks waiting for it. In run 36 the command took 3 hours 41 minutes
-  alone on the machine, and those four checks reported after 13,237 s, when the audit ended.
+  exceptions checks waiting for it. In run 36 the command took 3 hours 41 minutes alone on the machine, and those
+  four checks reported after 13,237 s, when the audit ended.
 
 ## Release
 
-Release 1.0 has not been made. It needs one `make signoff` from a clean checkout with an empty build folder and
-the locked limits beside the checkout, landed with its record; runs 30 and 36 were such runs. Run 30's
-command did not end, and run 36's ended only when run again on its final database, with SIGNOFF FAIL. Once it lands, this section names the release commit, what is signed off, and what stays on the pending
-list. The views are rebuilt from a final database with `make views`, the scan test protocol with `make stil`,
-and the mode reports with `make reports`.
+Release 1.0 has not been made. It needs one `make signoff` from a clean checkout with an empty build folder and the
+locked limits beside the checkout, landed with its record; runs 30 and 36 were such runs. Run 30's command did not
+end, and run 36's ended only when run again on its final database, with SIGNOFF FAIL. Once it lands, this section
+names the release commit, what is signed off, and what stays on the pending list. The views are rebuilt from a
+final database with `make views`, the scan test protocol with `make stil`, and the mode reports with `make
+reports`.
 
 ## Using the repository
 
