@@ -58,7 +58,20 @@ Excerpt of ``eco.log``::
 
 The global route's overflow was not seen before detailed route started, since the stages ran unattended. Run 36
 had none, and this run's demand on M7, where the clock trees are routed, is about 20% higher (20,495 against
-16,861). Detailed route cleared it in 39.6 minutes. Its cause was not examined.
+16,861). Detailed route cleared it in 39.6 minutes.
+
+After the run, ``runs/37-clock-guides.tcl`` counted the guides of run 36's and run 37's global routes on M6 and M7
+in each routing cell of 0.57 um, clock nets apart from the others. These are guide counts, not the router's
+capacities or overflow, so they show which nets grew, not where each overflow lies. The signal nets' use stayed
+the same (M7 5,184 guide-cells against 5,168, M6 218,256 against 218,486). The clock nets, which the flow routes on
+M6 and M7 only, grew: M7 18,702 against 14,297 (+31%), M6 35,291 against 30,935 (+14%), with 2,824 clock nets
+against 2,763. Every group's leaf nets grew, group 3's most (3,945 against 3,162 guide-cells), and the nets that
+the tree builder named after ``core_group_clock[3]``, ahead of group 3's registers, nearly doubled (1,592 against
+847; group 2's 1,441 against 965). M6 routing cells with eight or more clock guides rose from 31 to 78, 26 of them
+in the 10 um square at x 170 um, y 60 um, under the ``clk`` port on the north edge, and a new cluster of them lies
+at x 200 to 230 um on the south edge. Why the tree stage built longer group trees from run 37's placement was not
+examined. That group 3's trees grew most agrees with its launch clock being late on the worst path (see Setup).
+The script fails on a database without a global route, as it did on run 37's ``4_1_cts.odb``.
 
 .. image:: images/run37_final.png
 

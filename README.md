@@ -112,8 +112,10 @@ Open, each listed with its figure in `signoff/pending`:
   clocked at about 75 ps, became port registers, while the mean arrival also counts the eight delayed latches on
   the delay line's taps, up to 4,364 ps. One clock pin, `g_pool[1].u_pool.gap[8]`, has 60.265 ps of slew at TT
   against 60 ps. None is mended: each needs a new layout, or a constraint change with its own reason, and a run.
-- Cut lines (not on the pending list). Cut 4 is the worst cut at 75.9% in run 36, against the plan's 70% line,
-  and the block routes clean with it.
+- Cut lines and overflow (not on the pending list). Cut 4 is the worst cut at 75.6% in run 37 (run 36: 75.9%),
+  against the plan's 70% line, and the block routes clean with it. Run 37's global route left 1,042 overflow on
+  M6 and M7, which detailed route cleared. Against run 36 only the clock nets' guides grew there (M7 +31%), group
+  3's trees most; why the tree stage built longer trees was not examined (run 37's record).
 - Time. The flow took 2 hours 56 minutes in run 36 on 12 threads (run 35: 2 hours 34 minutes). Run 37 reached
   detailed route in 1 hour 45 minutes, and its ECO, final and GDS stages took 1 hour 18 minutes after the
   restart. The sign-off command's shift timing audit at SS runs on one thread for 2.5 to 4 hours, with the clocks, sdc, constrained and
