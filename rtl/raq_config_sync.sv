@@ -75,9 +75,9 @@ module raq_config_sync
   // Sequence the handshake
   // The copy loads one edge before the acknowledge rises, so the status sent with it already
   // carries the flag clears of that copy. A core reset raises the acknowledge, which may fall only
-  // 16 edges after the reset, on a request seen low at least 14 edges after it. The ring side can
-  // start a copy on an acknowledge low from before the reset for two ring cycles, and any such
-  // request is high by then, so the core never loads a request that the ring side has let go.
+  // 16 edges after the reset, on a request seen low at least 14 edges after it. For up to three ring
+  // cycles after the acknowledge rises, the ring side can still start a copy on the low that its synchronizer
+  // shows, and any such request has risen by then, so the core never loads a copy that the ring side has let go.
   assign copy_load = request_sync && !copy_acknowledge && !load_pulse;
 
   always_ff @(posedge clk) begin
