@@ -244,7 +244,7 @@ A ring reset could abandon a copy that the core side was still loading. The hand
      - The defaults reach the core's copy at most 14c + 6r after the first ring edge with ``ring_rst_n`` high. The worst case is a reset of one edge that follows the start of a copy at the edge before it. The reset's edge is then one ring cycle later than a ring write that just misses a copy (14c + 8r from the write's edge).
      - ``+test=resets`` (H1 and H2, and the ring resets in traffic and with requests waiting)
    * - H5
-     - Core reset alone at each phase. Request high and not loaded: the ring side takes the raised acknowledge and captures the status registers, which hold the counts of the core's last copy before the reset. Copy loaded at the edge before the reset: the reset drops the load of its caps and the ring side takes the acknowledge. Acknowledge high: it stays high, for at least 16 edges after the reset. Request and acknowledge low: the acknowledge rises and holds the next copy off until 16 edges after the reset. A copy that the ring side starts on the acknowledge low that its synchronizer still shows is seen high by then, so the ring side takes the acknowledge for it and the core never loads it.
+     - Core reset alone at each phase. Request high and not loaded: the ring side takes the raised acknowledge and captures the status registers, which hold the counts of the core's last copy before the reset. Copy loaded at the edge before the reset: the reset drops the load of its caps and the ring side takes the acknowledge. Acknowledge high: it stays high, for at least 16 edges after the reset. Request and acknowledge low: the acknowledge rises and holds the next copy off until 16 edges after the reset. A copy that the ring side starts on the acknowledge low that its synchronizer still shows, up to three ring cycles after the acknowledge rises, one of them for metastability, has its request risen by then: either the acknowledge stays up until that request falls, or the ring side has already taken the acknowledge for it, so the core never loads it.
      - none
      - The first copy after the reset always reloads and loads at most 8r + 22c after the first edge with ``rst_n`` high, within the 8r + 28c of section Ring stop and handshake. A flag clear in the copy that the ring side takes as acknowledged is lost, but the reset clears every core flag. The snapshot taken during the reset can show such a flag until the next snapshot.
      - ``+test=resets`` (``rst_n`` alone in traffic, ring reads during the reset, and the copy of programmed caps and ranges after it)
@@ -264,7 +264,7 @@ A ring reset could abandon a copy that the core side was still loading. The hand
      - A ring reset starts no copy. The copy in flight at the reset completes, and the first copy after the reset brings the defaults with one reload.
      - ``+test=resets`` (40 ring resets of 2 to 5 ring cycles at random phases with threads 0 and 1 streaming groups of eight, each checked for exactly one pair of idle dispatch cycles, and one of 200 ring cycles checked for no idle pair and no grant to thread 3 under its ROB cap of 0 during it)
    * - H9
-     - Core reset of one or two edges at a ``clk`` period of 5.5 ns or more, just after the ring side raised a request. After the reset the request synchronizer still showed the low from before the request, so the raised acknowledge fell one edge after the reset. The ring side took that pulse as the acknowledge of its copy, while the core loaded the copy late, and from then on the two sides ran a phase apart, with the hold register changing between the change flag and the caps. A later cap write then reached the pools with no reload. The ring side can also start a copy for two ring cycles after the acknowledge rises, on the low that its synchronizer still shows.
+     - Core reset of one or two edges at a ``clk`` period of 5.5 ns or more, just after the ring side raised a request. After the reset the request synchronizer still showed the low from before the request, so the raised acknowledge fell one edge after the reset. The ring side took that pulse as the acknowledge of its copy, while the core loaded the copy late, and from then on the two sides ran a phase apart, with the hold register changing between the change flag and the caps. A later cap write then reached the pools with no reload. The ring side can also start a copy for up to three ring cycles after the acknowledge rises, one of them for metastability, on the low that its synchronizer still shows.
      - serious
-     - The acknowledge raised by a core reset falls no earlier than the 16th edge after the reset, on a request sample taken at least 14 edges after it. Any request that the ring side raised on an acknowledge from before the reset is high in that sample, so the ring side takes the acknowledge for it and the core never loads it. This needs 14c to last longer than 2r, which holds for any ``clk`` period above 0.72 ns.
+     - The acknowledge raised by a core reset falls no earlier than the 16th edge after the reset, on a request sample taken at least 14 edges after it. For up to three ring cycles after the acknowledge rises, one of them for metastability, the ring side can still start a copy on the low that its synchronizer shows. The request of such a copy has risen before that sample, so either the acknowledge stays up until it falls, or the ring side has already taken the acknowledge for it, and the core never loads it. This needs 14c to last longer than 3r, which holds for any ``clk`` period above 1.07 ns.
      - ``+test=resets`` (60 core resets of one or two edges, each at a random point up to the start of the copy after a cap write, at ``clk`` periods of 1.176 to 10 ns, each followed by a ROB cap write whose reload must come before the read that shows the copy done)

@@ -109,7 +109,7 @@ Clocks and resets
      - Core clock. Any period from 1.176 ns to 10 ns. ``clk`` may stop while ``ring_clk`` runs.
    * - ``ring_clk``
      - 200 MHz
-     - Asynchronous to ``clk``. The crossings inside the block are synchronized and bounded by maximum delay. The copy handshake needs a ring cycle shorter than 7 ``clk`` cycles after a core reset, which holds for every ``clk`` period above 0.72 ns.
+     - Asynchronous to ``clk``. The crossings inside the block are synchronized and bounded by maximum delay. The copy handshake needs three ring cycles to be shorter than 14 ``clk`` cycles after a core reset, which holds for every ``clk`` period above 1.07 ns.
    * - ``scan_clk``
      - 100 MHz
      - Shift and capture. Multiplexers inside the block select it at the roots of the core and ring trees while ``test_mode`` is high.

@@ -255,7 +255,7 @@ The loop is four-phase and never stops:
 3. The ring side captures the snapshot when it sees the synchronized acknowledge, and drops the request. The ``clk`` side then drops the acknowledge.
 4. The ring side starts the next copy only after the request has been low for at least two ring cycles.
 
-The ``clk`` copy loads with an enable taken from the request synchronizer, and the snapshot with an enable from the acknowledge synchronizer. The hold register and the ``clk``-side status registers have no reset, so that neither reset changes them while the other side may be sampling them. One loop takes at most 9 ``clk`` cycles plus 8 ring cycles. Neither reset cuts a copy short. A ring reset starts no copy, clears the request only while the synchronized acknowledge is high, when it would fall anyway, and leaves the acknowledge synchronizer running. A core reset raises the acknowledge and keeps the request synchronizer running. The acknowledge falls no earlier than the 16th ``clk`` edge after the reset, and only on a request sample taken at least 14 edges after it. For two ring cycles after the acknowledge rises, the ring side can still start a copy on the low that its synchronizer shows, and the request of such a copy is high in that sample, so the acknowledge stays up until the ring side has taken it. The ``clk`` side therefore never loads a copy that the ring side has given up. This needs 14 ``clk`` cycles to last longer than two ring cycles, which holds for any ``clk`` period above 0.72 ns with the 5 ns ring cycle. A stopped ``clk`` only delays the loop.
+The ``clk`` copy loads with an enable taken from the request synchronizer, and the snapshot with an enable from the acknowledge synchronizer. The hold register and the ``clk``-side status registers have no reset, so that neither reset changes them while the other side may be sampling them. One loop takes at most 9 ``clk`` cycles plus 8 ring cycles. Neither reset cuts a copy short. A ring reset starts no copy, clears the request only while the synchronized acknowledge is high, when it would fall anyway, and leaves the acknowledge synchronizer running. A core reset raises the acknowledge and keeps the request synchronizer running. The acknowledge falls no earlier than the 16th ``clk`` edge after the reset, and only on a request sample taken at least 14 edges after it. For up to three ring cycles after the acknowledge rises, one of them for metastability, the ring side can still start a copy on the low that its synchronizer shows. The request of such a copy has risen before that sample, so either the acknowledge stays up until it falls, or the ring side has already taken the acknowledge for it. The ``clk`` side therefore never loads a copy that the ring side has given up. This needs 14 ``clk`` cycles to last longer than three ring cycles, which holds for any ``clk`` period above 1.07 ns with the 5 ns ring cycle. A stopped ``clk`` only delays the loop.
 
 The table gives the worst cases, with c for a ``clk`` cycle (1.176 ns) and r for a ring cycle (5.0 ns), counted from the ring edge that samples the write or from the core edge of the event. The worst case is an event that just misses the start of a copy, with one extra cycle in each synchronizer for metastability. The last column leaves out that extra cycle.
 

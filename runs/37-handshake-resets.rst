@@ -132,7 +132,8 @@ sign-off command, from the same sources, and run with seeds 1 to 8.
 A probe of the mend, with the acknowledge allowed to fall at the second edge after the reset, failed the second
 part in seeds 1 to 4 (1 to 5 writes each). The same probe with the third edge passed seeds 1 to 4. So the bench
 does not tell the 16-edge hold from a 3-edge one. The case that needs the longer hold, a copy that the ring side
-starts on its stale view of the acknowledge up to two ring cycles after the reset, rests on the review (H9) and is
+starts on its stale view of the acknowledge up to three ring cycles after it rises, one of them for metastability,
+rests on the review (H9) and is
 not shown by a test. A second probe with the 3-edge hold aimed at that case: the second part ran 120 resets, all at
 ``clk`` periods from 6.0 to 7.5 ns, where the 5 ns ring cycle is two thirds to five sixths of a ``clk`` cycle, so
 that a stale start can follow the first request samples after the reset. It passed seeds 1 to 4, and so did the 16-edge RTL with the
