@@ -365,6 +365,15 @@ design area.
      - 1,042
      - 0, DRC and LVS pass
      - 14,282 (standard cells, final)
+   * - 38
+     - 8f8f865 (run 37's inputs and a comment), ``make signoff NUM_CORES=12`` from an empty build folder
+     - GDS, sign-off command not ended (slack open)
+     - -192.5 (sign-off)
+     - -29.25 (sign-off)
+     - met in every mode (sign-off)
+     - 1,042
+     - 0, DRC and LVS pass
+     - 14,282 (standard cells, final)
 
 Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rst>`_,
 `run 03 <03-timing-driven-placement.rst>`_, `run 04 <04-slot-clock-gates.rst>`_,
@@ -388,4 +397,5 @@ Records: `run 01 <01-first-synthesis-size.rst>`_, `run 02 <02-first-placement.rs
 `run 30 <30-release-run.rst>`_, `run 31 <31-recurrence-fence.rst>`_,
 `run 32 <32-groute-hold-repair.rst>`_, `run 33 <33-eco-full-reroute.rst>`_,
 `run 34 <34-gate-tree-branches.rst>`_, `run 35 <35-rtl-repairs.rst>`_,
-`run 36 <36-rtl-repairs-signoff.rst>`_, `run 37 <37-handshake-resets.rst>`_.
+`run 36 <36-rtl-repairs-signoff.rst>`_, `run 37 <37-handshake-resets.rst>`_,
+`run 38 <38-rebuild-signoff.rst>`_.

@@ -26,6 +26,8 @@ Run 36 is `make signoff NUM_CORES=12` in a clean clone of 06e5bbb with an empty 
 
 Run 37 is `make signoff NUM_CORES=12` in a clean clone of 86ec7be with an empty build folder and the lock beside the checkout, brought to a13e58e during its ECO stage, which it then redid ([its record](runs/37-handshake-resets.rst)). It builds the two mends of the configuration handshake on top of run 36's repairs: a ring reset starts no copy, and a core reset holds the acknowledge high for 16 `clk` edges. Its ECO stage also swaps the data cells of the paths short of setup to SLVT. The flow and every own check passed. The sign-off command started on its final database at 02:26 and had not ended when the session closed, so run 37 has no verdict yet. By then 22 checks had passed, slack was open at -192.5 ps, and clocks, sdc, constrained, exceptions and goals had not reported. Rows that name run 37 come from that run.
 
+Run 38 is `make signoff NUM_CORES=12` in a clean clone of 8f8f865 with an empty build folder and the lock beside the checkout ([its record](runs/38-rebuild-signoff.rst)). It builds run 37's inputs again, since run 37's build folder was lost before its sign-off command ended; 8f8f865 changes only a comment in the RTL, and the netlist, every figure of the flow and of the own checks, and the layout picture came out as run 37's. The flow took 2 hours 8 minutes, and every own check and bad case passed. The sign-off command started on its final database at 09:07 and had not ended when the session closed, so run 38 has no verdict yet; the checks that had reported gave run 37's outcomes.
+
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Rename rate, workload run | 8 per cycle (7.98) | 8.00 | run 37, sign-off |
