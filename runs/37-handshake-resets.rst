@@ -213,10 +213,10 @@ Lines of the command's log::
     PASS  ir           2 of 2 items passed, 1266 s
     PASS  routing      6 of 6 items passed, 2452 s
 
-The build folder is kept, so the command can run again on this final database. ``runs/signoff.csv`` still holds
-run 36's figures, because ``--record`` writes it only when the command ends. The power figure is in the report
-that the command writes at its end, so this run gives none. The slack row of ``signoff/pending`` gives run 37's
-figures. The clocks row still gives run 36's, since this run's clocks check had not reported.
+The build folder was lost when the machine was shut down, so the command could not run again on this final
+database. Run 38 built the same layout again from an empty build folder, with every flow figure and the layout
+picture the same, and ran the command to its end (`run 38's record <38-rebuild-signoff.rst>`_). Its figures stand
+for this layout in ``runs/signoff.csv`` and ``signoff/pending``.
 
 Notes
 -----

@@ -84,7 +84,7 @@ The own checks ran beside the sign-off command in ``make signoff`` and gave run 
      - worst spacing 1,117.9 ps at SS and 530.9 ps at FF between groups 0 and 1, at least 400 ps
    * - ``ir-shift``, ``ir-capture``
      - VDD 1.19% and 1.21%, VSS 1.11% and 1.14% of 0.70 V at TT, at most 3%
-   * - ``scan-shift-sim``, ``four-state``, ``stil-check``, ``views``
+   * - ``scan-shift-sim``, ``four-state``, ``stil-check``, ``views``, ``timing-reports``
      - pass
    * - every ``-bad`` target
      - fails as it must
@@ -92,9 +92,12 @@ The own checks ran beside the sign-off command in ``make signoff`` and gave run 
 Sign-off command
 ----------------
 
-``signoff run signoff/raq.toml -j 12 --record`` started at 09:07 on the final database, inside ``make signoff``,
-in the clone at 8f8f865. Its shift timing audit at SS started at 09:20 on one thread. These checks had reported
-by 09:36, each with run 37's outcome:
+``signoff run signoff/raq.toml -j 12 --record`` ran inside ``make signoff``, in the clone at 8f8f865, on the
+final database, from 09:07 to 12:06 (2 hours 59 minutes). Its shift timing audit at SS started at 09:20 on one
+thread, and clocks, sdc, constrained and exceptions reported after 10,732 s, when it ended. The mode timing reports
+ran beside it. Its verdict::
+
+    SIGNOFF OPEN raq (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -102,21 +105,49 @@ by 09:36, each with run 37's outcome:
    * - Checks
      - Outcome
    * - lock, design, size, structure, placement, grid, crossings, equiv, lvs, macros, drc, parasitics,
-       electrical, corners, power, ir, rtl, routing
-     - pass (antenna, rebuilt and frozen N/A); rtl passes on the changed comment
+       electrical, corners, rtl, routing, sdc, constrained, exceptions, goals
+     - pass (antenna, frozen, rebuilt, levels and faults N/A; record N/A, since ``--record`` wrote the figures);
+       lock passes with the locked limits beside the checkout, and rtl passes on the changed comment
    * - bench, coverage, gatesim, mutants
-     - pass: bench 16 of 16, gate simulation 22 of 22, coverage 3 of 3 items, mutants 2 of 2 items with survivors
-       20, 25 and 103 as in runs 36 and 37
+     - pass: bench 16 of 16 (8 renamed and dispatched a cycle, latency 5 through the banks and 4 through the
+       bypass), every line and branch, gate simulation 22 of 22, mutants 28 of 30 and 19 of 20 with survivors 20, 25
+       and 103 as in runs 36 and 37
    * - slack
      - open: setup -192.5 ps at SS in func at 658 of 21,236 endpoints, TNS -29.25 ns, from
-       ``g_pool[4].u_pool.held[33]`` to ``g_pool[4].u_pool.room_shared_sat[0]``; the other 59 items pass
+       ``g_pool[4].u_pool.held[33]`` to ``g_pool[4].u_pool.room_shared_sat[0]``, the credit loop. Hold is met in
+       every mode at every corner (worst 1.3 ps), and the other 59 items pass
+   * - power, ir
+     - pass: 92.92 mW at TT at the workload's steady state (run 36: 91.99 mW); 2.26% on VDD and 1.97% on VSS at
+       its peak (both estimates, typical-only macro view)
+   * - clocks
+     - open, 27 of 30 items pass; the three misses are the ``scan_clk`` items that the clocks row of the pending
+       list already named
+
+The clocks check now misses only port-register skew on ``scan_clk`` in shift: 1,085.6 ps at SS against 500 ps
+(TT 745.9 ps, FF 561.1 ps), 8 of 8 port registers over, the aligned latches of the clock switches at 71.0 ps
+against a mean of 1,157 ps, for the reason that run 36's record gives. The two clock items that run 36 missed
+pass on this layout: port-register skew on ``clk`` in func is 43.7 ps at SS against 58.8 ps (TT 39.1 ps, FF
+36.8 ps, worst ``u_read_xbar.read_bank[0]``), and the worst clock-pin slew is 47.3 ps at TT against 60 ps, at
+``g_bank[6].u_bank.write_class[1]``. Why they came out better than in run 36 was not examined. Capture's
+``scan_clk`` port skew passes at 358.5 ps at SS.
 
 Lines of the command's log::
 
-    PASS  gatesim      22 of 22 items passed, 588 s
-    PASS  mutants      2 of 2 items passed, 633 s
     OPEN  slack        59 of 60 items passed, 788 s
             fail setup/func/SS: -0.19251 ns (at least 0), g_pool[4].u_pool.held[33]$_SDFF_PN0_/QN to g_pool[4].u_pool.room_shared_sat[0]$_SDFF_PN0_/D; 658 of 21236 endpoints miss, by 29.25 ns in all
-    PASS  ir           2 of 2 items passed, 808 s
-    PASS  rtl          7 of 7 items passed, 882 s
     PASS  routing      6 of 6 items passed, 1753 s
+    OPEN  clocks       27 of 30 items passed, 10732 s
+            fail port_skew/shift/SS/scan_clk: 1.0856 ns (at most 0.5), u_ring_shift_roots.u_switch0.aligned_latch/CLK at 0.07102, mean 1.157; 8 of 8 port registers over
+            fail port_skew/shift/TT/scan_clk: 0.74594 ns (at most 0.5), u_ring_shift_roots.u_switch0.aligned_latch/CLK at 0.04899, mean 0.7949; 8 of 8 port registers over
+            fail port_skew/shift/FF/scan_clk: 0.56106 ns (at most 0.5), u_ring_shift_roots.u_switch0.aligned_latch/CLK at 0.03702, mean 0.5981; 8 of 8 port registers over
+    PASS  sdc          31 of 31 items passed, 10734 s
+
+``runs/signoff.csv`` holds this run's figures. The ``clocks`` row of ``signoff/pending`` now gives the
+``scan_clk`` miss alone with these figures, and the ``slack`` row names run 38. The IR reports and their summary,
+which ``make signoff`` writes after the command, had not ended when the session closed, so this run gives none.
+
+Notes
+-----
+
+No ECO script or metal patch is needed outside the flow for this layout. The patches of runs 33 and 34 apply to
+commit 9281790 and stay outside the build and CI, as before.

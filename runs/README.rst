@@ -367,7 +367,7 @@ design area.
      - 14,282 (standard cells, final)
    * - 38
      - 8f8f865 (run 37's inputs and a comment), ``make signoff NUM_CORES=12`` from an empty build folder
-     - GDS, sign-off command not ended (slack open)
+     - GDS, sign-off command ended: SIGNOFF OPEN (slack and clocks open)
      - -192.5 (sign-off)
      - -29.25 (sign-off)
      - met in every mode (sign-off)

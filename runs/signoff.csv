@@ -3,18 +3,18 @@ raq,bench_bank_latency_cycles,5
 raq,bench_bypass_latency_cycles,4
 raq,bench_dispatch_uops_per_cycle,8
 raq,bench_rename_uops_per_cycle,8
-raq,bench_steady_end_ns,4273.9
-raq,bench_steady_start_ns,627.4
-raq,cell_area_um2,14384
+raq,bench_steady_end_ns,4283.9
+raq,bench_steady_start_ns,636.9
+raq,cell_area_um2,14281.7
 raq,core_area_um2,25709.1
 raq,die_area_um2,26642.1
-raq,excepted_endpoints,12652
+raq,excepted_endpoints,13064
 raq,exceptions,20
-raq,hold_slack_ns,0.002237
+raq,hold_slack_ns,0.001333
 raq,max_delays_ns,1.176
 raq,period_ns,1.176
-raq,power_mw,91.9943
-raq,setup_slack_ns,-0.185659
-raq,synth_cells,89639
-raq,timed_endpoints,85685
-raq,wire_length_um,872333
+raq,power_mw,92.9231
+raq,setup_slack_ns,-0.192514
+raq,synth_cells,89374
+raq,timed_endpoints,85881
+raq,wire_length_um,886789
