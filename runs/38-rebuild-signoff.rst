@@ -5,7 +5,8 @@ Run 37's build folder was lost when its machine was shut down, before the sign-o
 the final database. Run 38 builds the same layout again: ``make signoff NUM_CORES=12`` in a clean clone of
 8f8f865 with an empty build folder and the lock beside the checkout, started at 06:58. Against run 37's inputs
 (a13e58e), 8f8f865 changes only the comment on sequencing the handshake in ``raq_config_sync.sv``, with the same
-number of lines, and the run record, which no flow stage reads. A synthesis of c35ed70 beside this run's gave the
+number of lines, and besides that only documents, run records and a script under ``runs/``, which no flow stage
+reads. A synthesis of c35ed70 beside this run's gave the
 same netlist, line for line apart from the build folder's path in the source attributes, so the comment changes
 nothing downstream. The later commit 1e15525 changes documents only.
 
